@@ -396,7 +396,7 @@ Widths are in bits. The edge is the side of the block where the pins lie.
    * - ``scan_en``
      - in
      - 1
-     - 1 in shift, 0 in capture; changes only in phase 3 (see below)
+     - 0 in functional mode and capture, 1 in shift; changes only in phase 3 (see below)
    * - ``scan_sync``
      - in
      - 1
@@ -404,11 +404,11 @@ Widths are in bits. The edge is the side of the block where the pins lie.
    * - ``scan_in``
      - in
      - 16
-     - chain inputs
+     - chain inputs; ``scan_in[4*g+3:4*g]`` feed the four chains of group ``g``
    * - ``scan_out``
      - out
      - 16
-     - chain outputs; zero while ``test_mode`` is low
+     - chain outputs, in the same order as ``scan_in``; zero while ``test_mode`` is low
 
 Scan phase
 ~~~~~~~~~~
@@ -419,7 +419,13 @@ otherwise. Group ``g`` shifts on the ``test_clk`` edge that ends phase ``g``.
 In capture all four groups are clocked on the edge that ends phase 0. The
 tester asserts ``scan_sync`` once after ``test_mode`` rises, changes
 ``scan_in`` and ``scan_en`` only in phase 3 of the counter, and samples
-``scan_out`` of group ``g`` in phase ``g + 1`` (modulo 4).
+``scan_out`` of group ``g`` in phase ``g + 1`` (modulo 4). A change of
+``scan_en`` in phase 3 takes effect on the edge that ends that phase, so
+every group gets the same number of shift edges between two captures.
+
+In capture and shift, ``core_rst_n`` and ``fabric_rst_n`` bypass their
+synchronizers and act on their domains as inputs timed on ``test_clk``.
+``test_mode`` changes only while both resets are asserted.
 
 Control registers
 -----------------

@@ -1,0 +1,190 @@
+Solofra-ISU design review
+=========================
+
+The architecture plan of Solofra-ISU was reviewed twice against the
+requirements. Each review worked concrete cases through the plan, recomputed
+its budgets and kept only the faults that it could show with a failing case.
+The plan was then fixed as each row states, and the specification and the
+interface specification carry the fixes. Runs marked planned belong to a later
+milestone.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A warp diverged to mask 0x0000FFFF issues ``mov r3, #7`` or an add of
+       two uniform registers. It went to the scalar pipe, r3 was tagged
+       uniform, and lanes 16 to 31 lost their values at reconvergence.
+     - high
+     - Decode supplies a full-mask bit, and only instructions with it set go
+       to the scalar pipe. The others go to the vector collectors with the
+       destination's old compressed value.
+     - ``test=steering``
+   * - 2
+     - With two output entries per dispatch port and a credit loop of four
+       cycles, an all-vector stream would issue in two cycles out of four, 500
+       instructions per 1,000 cycles.
+     - high
+     - Four entries per dispatch port.
+     - ``test=workload`` with an all-vector stream, ``test=scalar_stream``
+   * - 3
+     - ``mul r3, r1, r1`` with r1 holding the lane index went to the scalar
+       pipe, although 0, 1, 4, 9 is not affine, and returned a wrong base and
+       stride. Forbidding products instead would lose all uniform products.
+     - medium
+     - A two-bit scalar class from decode names the source tags for which the
+       result stays exact.
+     - ``test=steering``, each class against each combination of source tags
+   * - 4
+     - Random 32-lane data is affine with a probability near 2^-960, so the
+       functional workload never wrote or read a bank. The banks would have
+       been analysed at their idle power, about 15 mW short at 1.25 times the
+       power.
+     - medium
+     - The functional analysis counts all nine macros at the active power by
+       rule, with the cell activity of the random-data run.
+     - functional IR analysis (planned)
+   * - 5
+     - The tag table's clock gates open only when a result addresses their
+       warp. In reset no gate opened, so the 2,048 tag flops stayed unknown
+       after power-up or kept stale affine tags after a reset in mid-traffic.
+     - high
+     - The synchronous reset of each domain is ORed into the enable of each
+       gate, and each reset has a minimum length.
+     - ``test=reset_core``, four-state reset simulation
+   * - 6
+     - A fabric reset just after the crossing's request rose cleared its
+       address and direction while the core could still act on the request,
+       and the core wrote a register that the master never addressed. A core
+       reset during a read returned cleared data with OKAY.
+     - high
+     - The crossing's address, write data and read data registers take no
+       reset and change only when their own side starts a new request or
+       response.
+     - ``test=reset_length``, ``test=reset_core``, ``test=reset_fabric``
+   * - 7
+     - ``ahb_hreadyout`` low during a fabric reset would stall a bus whose
+       master is running, and with a synchronous reset its value is unknown
+       before the first edge.
+     - medium
+     - ``ahb_hreadyout`` is high with OKAY during a fabric reset, driven from
+       the reset synchronizer. The bus masters that can address the block
+       are reset with ``fabric_rst_n``.
+     - ``test=reset_fabric``
+   * - 8
+     - The loop from the W1 register through 64 bypass compares, the tag
+       bypass, steering, credit and ready, the age-matrix grant and the
+       scoreboard set took about 1,016 ps before derate and missed the cycle at
+       SS once derated.
+     - medium-high
+     - Steering is computed a cycle ahead from registered tags and the
+       registered W2 and T1 results, and only the bypass match selects in S.
+       The grant is registered and the payload mux works in R.
+     - placed timing at SS, with this loop's worst path in the run record
+   * - 9
+     - The detector formed the stride at lane 1 and sent it about 160 µm to
+       30 comparators within W1, about 1,010 ps before derate, which also
+       missed once derated.
+     - medium
+     - Each lane compares its difference with its neighbour's, so no value
+       crosses the strip.
+     - ``test=detect``, placed timing of W1
+   * - 10
+     - Turning the instruction buffer to face its pins south needs R90, which
+       runs its M4 supply stripes parallel to the M5 straps, so they cannot
+       connect.
+     - medium-low
+     - The instruction buffer stays in R0 or MY with its pin edge toward the
+       window.
+     - floorplan check for unconnected supplies, sign-off's grid and macros
+       checks
+   * - 11
+     - A step of 6,000 cells per depth contradicted the window's 7,000 cells
+       at depth 2, and the depth rule could pick depth 3 while the outline
+       was sized at depth 2.
+     - low
+     - The step is estimated at 3,000 to 6,000 cells, and the outline, chains
+       and grid are sized at the depth chosen after the first synthesis.
+     - synthesis cell count at each depth tried, in the runs table
+
+The first review found no fault in the detector's modular arithmetic, the
+read-after-write order in the affine register file, the same-cycle bypass into
+S, the write-after-write and write-after-read checks of the scoreboard, the
+three-cycle dispatch latency, the stagger timing between groups, the idle
+macros in shift, the 2.4% IR limit, the outline and pin-count arithmetic, the
+port budgets from the mean clock arrival, the bank read and crossbar path
+(about 600 ps), the hold-buffer area and the SLVT limit.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stagger phase was not visible at the ports, and its counter
+       started from the untimed rise of ``test_mode``. Two copies could be
+       one phase apart and shift on edges that the tester did not expect.
+     - high
+     - A ``scan_sync`` input timed on ``test_clk`` sets the phase to 0. The
+       phases in which ``scan_in`` and ``scan_en`` change and ``scan_out`` is
+       sampled are stated.
+     - ``test=shift``
+   * - 2
+     - After a core reset alone, the result of an instruction dispatched
+       before the reset arrived and cleared the pending bit of a new
+       instruction to the same register, so a dependent instruction could
+       issue early.
+     - high
+     - Decode, the operand collectors, the lanes and the scalar pipe are reset
+       with ``core_rst_n`` and discard their earlier work.
+     - ``test=reset_core``
+   * - 3
+     - A bank conflict held an instruction in R after its window entry had
+       been released at select. A refill wrote the entry, and the payload
+       assembled in X was that of the new instruction.
+     - high
+     - The entry is released when its instruction leaves R, and the payload
+       in R is selected by a registered warp and entry index.
+     - ``test=conflict``
+   * - 4
+     - All writebacks of the functional IR workload were random and vector,
+       so the operand crossbar and the compressed fields of the dispatch stayed
+       idle and their power was missing.
+     - medium
+     - The workload first loads uniform and affine registers in all banks
+       and then issues vector instructions that read them, while random
+       results go to other registers. The macros stay at 1.6 mW by rule.
+     - ``test=workload``, functional IR analysis (planned)
+   * - 5
+     - IR drop was analysed at one alignment of the bump grid, while copies
+       side by side lie at different offsets and see 3 to 6 VDD bumps.
+     - high
+     - The analyses run at the worst offset and polarity, and the M8 and M9
+       mesh is sized for it. The offsets are recorded in the integration
+       notes.
+     - functional and shift IR analyses (planned)
+   * - 6
+     - No minimum reset length was given. A core reset shorter than the
+       crossing's round trip could end while the fabric side still held its
+       request, and the core then carried out the same access again.
+     - high
+     - Each reset lasts at least 16 ``fabric_clk`` cycles with both clocks
+       running, and the fabric side withdraws its request when it sees the
+       core in reset.
+     - ``test=reset_length``
