@@ -156,7 +156,11 @@ A writeback is tagged by the detector. With ``d[i]`` the 32-bit value of lane
   and not zero;
 * vector, otherwise.
 
-Base is ``d[0]`` and stride ``d[1] - d[0]``. A scalar result is uniform when
+Base is ``d[0]`` and stride ``d[1] - d[0]``. A change of the detector
+enable applies to every writeback accepted after the AHB write has
+completed. A writeback accepted while the write is in progress may be tagged
+under either value. The steering enable is applied the same way to
+instructions selected after the write has completed. A scalar result is uniform when
 its stride is zero and affine otherwise. A uniform or affine result writes
 its compressed value; a vector result writes only the tag.
 
@@ -430,9 +434,11 @@ synchronizers and act on their domains as inputs timed on ``test_clk``.
 Control registers
 -----------------
 
-Registers are 32 bits at word addresses. An access with ``ahb_hsize`` other
-than word gets an ERROR response and changes nothing. An unmapped address
-reads zero and ignores writes, with an OKAY response.
+Registers are 32 bits at word addresses, and address bits 1 and 0 are
+ignored. An access with ``ahb_hsize`` other than word gets an ERROR response
+and changes nothing, at every address. An unmapped address reads zero and
+ignores writes, with an OKAY response. A write to ``ID`` is ignored with an
+OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +541,11 @@ Resets
      - AHB slave idle, ``ahb_hreadyout`` high with OKAY from the assertion on,
        before any clock edge. The core domain keeps running.
 
+``wb_ready``, ``dec_ready`` and ``sp_result_ready`` fall at the first
+``core_clk`` edge after ``core_rst_n`` is asserted and rise after the core
+domain leaves reset. A transfer on the edge at which the reset takes effect
+is discarded with the other work in flight.
+
 Each reset may be asserted alone at any time, and the other domain goes on.
 A reset that is shorter than its minimum leaves the block in an undefined
 state. A core reset discards all work in flight in the core domain, and the
@@ -542,6 +553,16 @@ shader core must reset decode, the operand collectors, the lanes and the
 scalar pipe with it: a result of an instruction dispatched before the reset
 must not arrive after it. The bus masters that can address the block must be
 reset with ``fabric_rst_n``.
+
+The fabric domain leaves reset at the third ``fabric_clk`` rising edge after
+``fabric_rst_n`` rises, and the block accepts AHB transfers from that edge
+on. A master that leaves reset with ``fabric_rst_n`` must take it through a
+synchronizer of at least three stages, or wait as long. The AHB slave sees
+the core domain's reset state through a synchronizer. An access to a core
+register can be held in wait states for up to four ``fabric_clk`` cycles
+after ``core_rst_n`` falls before its ERROR response, and an access whose
+address phase ends within five ``fabric_clk`` cycles after ``core_rst_n``
+rises can still get an ERROR response.
 
 When a core reset meets an AHB access to a core register, the access either
 completes before the reset with its normal outcome, or gets an ERROR
@@ -565,9 +586,11 @@ Meeting requests
      - the writeback is written; the scalar result waits in its input register
        with ``sp_result_ready`` low, and is written in a later cycle
    * - vector writeback and scalar result on one register in one cycle
-     - as above, so the scalar result is applied last. This can happen only
-       after a fault of the shader core, since one register has at most one
-       outstanding result.
+     - a uniform or affine writeback makes the scalar result wait, as above.
+       A vector writeback does not, both commit in the same cycle, and the
+       scalar result's tag is written. Either way the scalar result stands.
+       This can happen only after a fault of the shader core, since one
+       register has at most one outstanding result.
    * - a bank read in R and a write of the same bank
      - the write goes first; the read and the issue pipeline wait one cycle
        (a bank conflict)
