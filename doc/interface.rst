@@ -510,7 +510,7 @@ OKAY response.
      - 0
      - scalar results accepted
 
-An issue is counted in the cycle in which the instruction is selected. The
+An issue is counted in the cycle after the instruction is selected. The
 counters wrap at 2^32. A write loads the counter. A write and an event in
 the same core cycle leave the written value.
 
@@ -615,7 +615,10 @@ Order and throughput
 Each warp issues in decode order. The order of instructions of different
 warps is free, except that the select is oldest-first: among the warps whose
 head instruction is ready, the one whose head became head earliest is
-chosen. The order of dispatches on the two ports is free between warps.
+chosen. The order of dispatches on the two ports is free, also within one
+warp, and each port keeps the decode order of each warp. A later instruction
+can leave on one port while an earlier one waits on the other, because no
+instruction is selected before its sources have committed.
 
 With no bank conflicts, no back-pressure and enough independent work, the
 block issues one instruction and accepts one writeback per core cycle. A
