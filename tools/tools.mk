@@ -1,0 +1,25 @@
+# synthesis: build folder, top, file of sources, then NAME=VALUE parameters
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# place and route: one stage script of flow/ a session
+LAYOUT = laypnr -exit -no_splash -no_init
+
+# simulation: file list, top, seed
+SIMULATION = poppy sim
+
+# equivalence of a netlist with the sources: netlist, file of sources, stages of synthesis, work folder
+EQUIVALENCE = python3 tools/equivalence.py
+
+# Each command writes its log beside its results and shows the end of the log when it fails.
+# run_logged LOG, COMMAND
+run_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+
+# a warning of the timer on a constraint whose object or list matches nothing
+UNMATCHED_CONSTRAINT = '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
+
+# the installed commands the flow and its checks call
+REQUIRED_COMMANDS = gatesyn laypnr poppy eqcheck signoff openroad verilator yosys python3
+
+check-tools:
+	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; done
+	@echo "tools: all present"
