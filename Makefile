@@ -1,0 +1,92 @@
+BUILD := build/flow
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
+PARAMETERS ?=
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place report picture ci ci-sources ci-flow check-design check-targets early equivalence FORCE
+all: report picture
+
+# content stamps
+# a stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a
+# stage runs again when the content of its inputs changes, whatever their dates.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(BUILD)
+	@{ echo 'parameters: $(PARAMETERS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(BUILD)/synth.inputs: design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@printf '%s\n' $(SOURCES) > $(BUILD)/sources.txt
+	$(call run_logged,$(BUILD)/synth.log,$(SYNTHESIS) $(BUILD) $(TOP) $(BUILD)/sources.txt $(PARAMETERS))
+synth: $(BUILD)/synth.v
+
+# layout stages, each from the database of the one before
+STAGE_COMMON := flow/common.tcl tools/tools.mk $(CONSTRAINTS)
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v flow/floorplan.tcl $(STAGE_COMMON)
+$(BUILD)/macros.inputs: $(BUILD)/1_floorplan.odb flow/macros.tcl $(STAGE_COMMON)
+$(BUILD)/pins.inputs: $(BUILD)/2_macros.odb flow/pins.tcl $(STAGE_COMMON)
+$(BUILD)/grid.inputs: $(BUILD)/3_pins.odb flow/grid.tcl $(STAGE_COMMON)
+$(BUILD)/scan.inputs: $(BUILD)/4_grid.odb flow/scan.tcl $(STAGE_COMMON)
+$(BUILD)/global_place.inputs: $(BUILD)/5_scan.odb flow/global_place.tcl $(STAGE_COMMON)
+$(BUILD)/detail_place.inputs: $(BUILD)/6_global.odb flow/detail_place.tcl $(STAGE_COMMON)
+$(BUILD)/report.inputs: $(BUILD)/7_placed.odb flow/report.tcl $(STAGE_COMMON)
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run_logged,$(BUILD)/floorplan.log,$(LAYOUT) flow/floorplan.tcl)
+$(BUILD)/2_macros.odb: $(BUILD)/macros.inputs
+	$(call run_logged,$(BUILD)/macros.log,$(LAYOUT) flow/macros.tcl)
+$(BUILD)/3_pins.odb: $(BUILD)/pins.inputs
+	$(call run_logged,$(BUILD)/pins.log,$(LAYOUT) flow/pins.tcl)
+$(BUILD)/4_grid.odb: $(BUILD)/grid.inputs
+	$(call run_logged,$(BUILD)/grid.log,$(LAYOUT) flow/grid.tcl)
+$(BUILD)/5_scan.odb: $(BUILD)/scan.inputs
+	$(call run_logged,$(BUILD)/scan.log,$(LAYOUT) flow/scan.tcl)
+$(BUILD)/6_global.odb: $(BUILD)/global_place.inputs
+	$(call run_logged,$(BUILD)/global_place.log,$(LAYOUT) flow/global_place.tcl)
+$(BUILD)/7_placed.odb $(BUILD)/7_placed.def $(BUILD)/7_placed.v &: $(BUILD)/detail_place.inputs
+	$(call run_logged,$(BUILD)/detail_place.log,$(LAYOUT) flow/detail_place.tcl)
+$(BUILD)/7_placed_timing.rpt: $(BUILD)/report.inputs
+	$(call run_logged,$(BUILD)/report.log,$(LAYOUT) flow/report.tcl)
+
+floorplan: $(BUILD)/4_grid.odb
+place: $(BUILD)/7_placed.odb
+report: $(BUILD)/7_placed_timing.rpt
+
+# layout picture
+$(BUILD)/picture.inputs: $(BUILD)/7_placed.def flow/picture.tcl flow/common.tcl
+$(BUILD)/7_placed.png: $(BUILD)/picture.inputs
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -n 20 $(BUILD)/picture.log; exit 1; }
+picture: $(BUILD)/7_placed.png
+
+# checks for every landing
+check-design: $(BUILD)/7_placed.odb
+	@failed=0; for mode in func capture shift; do \
+	  log=$(BUILD)/check_design_$$mode.log; \
+	  MODE=$$mode $(LAYOUT) flow/check_design.tcl > $$log 2>&1 || failed=1; \
+	  grep '^check' $$log || { tail -n 20 $$log; failed=1; }; \
+	  if grep -E $(UNMATCHED_CONSTRAINT) $$log; then echo "check $$mode constraints: FAIL, names above match nothing"; failed=1; \
+	  else echo "check $$mode constraints: pass"; fi; \
+	done; exit $$failed
+
+early: $(BUILD)/7_placed.def
+	signoff run signoff/isu.toml --early $(BUILD)/7_placed.def
+
+check-targets: $(BUILD)/7_placed.odb
+	@$(LAYOUT) flow/check_targets.tcl > $(BUILD)/check_targets.log 2>&1; status=$$?; \
+	grep '^target' $(BUILD)/check_targets.log || tail -n 20 $(BUILD)/check_targets.log; exit $$status
+
+equivalence: $(BUILD)/7_placed.v
+	$(EQUIVALENCE) $(BUILD)/7_placed.v $(BUILD)/sources.txt $(BUILD)/stages $(BUILD)/equivalence
+
+ci-flow: check-design early check-targets equivalence
+
+ci-sources:
+	signoff run signoff/isu.toml --only lock,design,bench
+
+# both halves run, whichever fails first
+ci:
+	@status=0; $(MAKE) ci-flow || status=1; $(MAKE) ci-sources || status=1; exit $$status
