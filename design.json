@@ -52,7 +52,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "isu_tb",
+    "files": [
+      "tb/isu_tb_pkg.sv",
+      "tb/isu_tb_ahb.sv",
+      "tb/isu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=scalar_stream",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=conflict",
+      "+test=steering",
+      "+test=detect",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_length",
+      "+test=shift"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/isu_model.py",
   "macros": [

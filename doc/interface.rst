@@ -542,8 +542,8 @@ Resets
        before any clock edge. The core domain keeps running.
 
 ``wb_ready``, ``dec_ready`` and ``sp_result_ready`` fall at the first
-``core_clk`` edge after ``core_rst_n`` is asserted and rise after the core
-domain leaves reset. A transfer on the edge at which the reset takes effect
+``core_clk`` edge after ``core_rst_n`` is asserted and are high again within
+8 ``core_clk`` cycles after ``core_rst_n`` rises. A transfer on the edge at which the reset takes effect
 is discarded with the other work in flight.
 
 Each reset may be asserted alone at any time, and the other domain goes on.
@@ -597,7 +597,9 @@ Meeting requests
    * - two reads of one bank for different registers in one instruction
      - one read per cycle; the issue pipeline waits one cycle for each extra read
    * - two reads of one register in one instruction
-     - one read
+     - one read. The banks work in parallel, and R holds until the busiest
+       bank has served all its reads. Only a vector dispatch reads the old
+       value of its destination.
    * - a writeback committed in the cycle of a select that reads its register
      - the select sees the new tag and the cleared pending bit; the register
        file read in the next cycle gets the new value
@@ -626,4 +628,6 @@ selected instruction reaches its dispatch port three cycles after the select
 when the port is not back-pressured and no bank conflict holds it.
 Measured at the ports, an instruction whose last source is written back at
 the transfer of cycle ``t`` can be dispatched, at the earliest, in cycle
-``t + 5``.
+``t + 5``. A dependent of a scalar result transferred in cycle ``t`` can be
+dispatched, at the earliest, in cycle ``t + 4``, plus one cycle for each
+cycle that the result waits for its bank.

@@ -1,0 +1,306 @@
+from dataclasses import dataclass, field
+
+VECTOR = 0
+UNIFORM = 1
+AFFINE = 2
+
+WARPS = 16
+REGISTERS = 64
+LANES = 32
+BANKS = 8
+WORD = 0xFFFF_FFFF
+FULL_MASK = 0xFFFF_FFFF
+
+# cycles from a result transfer to the cycle in which it is committed
+WRITEBACK_COMMIT = 2
+SCALAR_RESULT_COMMIT = 1
+
+SELECT_TO_PORT = 3
+
+PORT_VECTOR = "vector"
+PORT_SCALAR = "scalar"
+
+
+@dataclass
+class Instruction:
+    dst: int = 0
+    dst_valid: bool = False
+    sources: tuple = ((0, False), (0, False), (0, False))
+    scalar_class: int = 0
+    full_mask: bool = True
+    operation: int = 0
+
+    def encode(self):
+        word = self.dst & 0x3F
+        word |= int(self.dst_valid) << 6
+        for index, (register, valid) in enumerate(self.sources):
+            word |= (register & 0x3F) << (7 + 7 * index)
+            word |= int(valid) << (13 + 7 * index)
+        word |= (self.scalar_class & 0x3) << 28
+        word |= int(self.full_mask) << 30
+        word |= (self.operation & ((1 << 33) - 1)) << 31
+        return word
+
+    @staticmethod
+    def decode(word):
+        sources = tuple(((word >> (7 + 7 * index)) & 0x3F, bool((word >> (13 + 7 * index)) & 1)) for index in range(3))
+        return Instruction(
+            dst=word & 0x3F,
+            dst_valid=bool((word >> 6) & 1),
+            sources=sources,
+            scalar_class=(word >> 28) & 0x3,
+            full_mask=bool((word >> 30) & 1),
+            operation=word >> 31,
+        )
+
+    def valid_sources(self):
+        return [register for register, valid in self.sources if valid]
+
+
+def bank_of(register):
+    return register & 0x7
+
+
+def lanes_from_bus(data):
+    return [(data >> (32 * lane)) & WORD for lane in range(LANES)]
+
+
+def bus_from_lanes(lanes):
+    data = 0
+    for lane, value in enumerate(lanes):
+        data |= (value & WORD) << (32 * lane)
+    return data
+
+
+def expand(base, stride):
+    return [(base + lane * stride) & WORD for lane in range(LANES)]
+
+
+# detector
+
+def detect(lanes, mask, enable):
+    base = lanes[0]
+    stride = (lanes[1] - lanes[0]) & WORD
+    if not enable or mask != FULL_MASK:
+        return VECTOR, base, stride
+    differences = [(lanes[lane + 1] - lanes[lane]) & WORD for lane in range(LANES - 1)]
+    if any(difference != differences[0] for difference in differences):
+        return VECTOR, base, stride
+    if stride == 0:
+        return UNIFORM, base, 0
+    return AFFINE, base, stride
+
+
+def scalar_result_tag(stride):
+    return UNIFORM if (stride & WORD) == 0 else AFFINE
+
+
+# steering
+
+def fits_class(scalar_class, tags):
+    if scalar_class == 0:
+        return False
+    if any(tag == VECTOR for tag in tags):
+        return False
+    if scalar_class == 1:
+        return all(tag == UNIFORM for tag in tags)
+    if scalar_class == 2:
+        return sum(1 for tag in tags if tag == AFFINE) <= 1
+    return True
+
+
+def steer(instruction, source_tags, steering_enable):
+    valid_tags = [tag for tag, (_, valid) in zip(source_tags, instruction.sources) if valid]
+    if steering_enable and instruction.full_mask and fits_class(instruction.scalar_class, valid_tags):
+        return PORT_SCALAR
+    return PORT_VECTOR
+
+
+# register state
+
+@dataclass
+class RegisterState:
+    tags: list = field(default_factory=lambda: [[VECTOR] * REGISTERS for _ in range(WARPS)])
+    values: list = field(default_factory=lambda: [[(0, 0)] * REGISTERS for _ in range(WARPS)])
+
+    def reset(self):
+        # compressed values are kept, no tag refers to them
+        self.tags = [[VECTOR] * REGISTERS for _ in range(WARPS)]
+
+    def tag(self, warp, register):
+        return self.tags[warp][register]
+
+    def compressed(self, warp, register):
+        if self.tags[warp][register] == VECTOR:
+            return 0
+        base, stride = self.values[warp][register]
+        return (stride << 32) | base
+
+    def apply_writeback(self, warp, register, lanes, mask, detector_enable):
+        tag, base, stride = detect(lanes, mask, detector_enable)
+        self.tags[warp][register] = tag
+        if tag != VECTOR:
+            self.values[warp][register] = (base, stride)
+        return tag
+
+    def apply_scalar_result(self, warp, register, base, stride):
+        tag = scalar_result_tag(stride)
+        self.tags[warp][register] = tag
+        self.values[warp][register] = (base & WORD, stride & WORD)
+        return tag
+
+
+@dataclass
+class Dispatch:
+    warp: int
+    word: int
+    port: str
+    source_tags: tuple
+    operands: tuple
+    dst_tag: int
+    dst_old: int
+
+    def tag_field(self):
+        field_value = 0
+        for index, tag in enumerate(self.source_tags):
+            field_value |= tag << (2 * index)
+        if self.port == PORT_VECTOR:
+            field_value |= self.dst_tag << 6
+        return field_value
+
+    def operand_field(self):
+        field_value = 0
+        for index, operand in enumerate(self.operands):
+            field_value |= operand << (64 * index)
+        return field_value
+
+
+def dispatch_payload(state, warp, instruction, steering_enable):
+    source_tags = []
+    operands = []
+    for register, valid in instruction.sources:
+        if valid:
+            source_tags.append(state.tag(warp, register))
+            operands.append(state.compressed(warp, register))
+        else:
+            source_tags.append(VECTOR)
+            operands.append(0)
+    port = steer(instruction, source_tags, steering_enable)
+    dst_tag = VECTOR
+    dst_old = 0
+    if instruction.dst_valid and port == PORT_VECTOR:
+        dst_tag = state.tag(warp, instruction.dst)
+        dst_old = state.compressed(warp, instruction.dst)
+    return Dispatch(warp, instruction.encode(), port, tuple(source_tags), tuple(operands), dst_tag, dst_old)
+
+
+# bank arbitration
+
+def bank_reads(instruction, source_tags, dst_tag, port):
+    registers = set()
+    for tag, (register, valid) in zip(source_tags, instruction.sources):
+        if valid and tag != VECTOR:
+            registers.add(register)
+    if port == PORT_VECTOR and instruction.dst_valid and dst_tag != VECTOR:
+        registers.add(instruction.dst)
+    return registers
+
+
+def hold_cycles(read_registers, written_banks_by_cycle):
+    # each bank serves one access a cycle, writes first, banks in parallel
+    waiting = {}
+    for register in read_registers:
+        waiting[bank_of(register)] = waiting.get(bank_of(register), 0) + 1
+    cycle = 0
+    while True:
+        written = written_banks_by_cycle[cycle] if cycle < len(written_banks_by_cycle) else set()
+        for bank in list(waiting):
+            if bank not in written:
+                waiting[bank] -= 1
+                if waiting[bank] == 0:
+                    del waiting[bank]
+        if not waiting:
+            return cycle
+        cycle += 1
+
+
+def writeback_commit_cycle(transfer_cycle):
+    return transfer_cycle + WRITEBACK_COMMIT
+
+
+def scalar_commit_cycle(transfer_cycle, bank, written_banks_at):
+    cycle = transfer_cycle + SCALAR_RESULT_COMMIT
+    while bank in written_banks_at(cycle):
+        cycle += 1
+    return cycle
+
+
+def earliest_dispatch(commit_cycle):
+    return commit_cycle + SELECT_TO_PORT
+
+
+# transaction-level issue
+
+@dataclass
+class Pending:
+    identifier: int
+    warp: int
+    instruction: Instruction
+
+
+class IssueModel:
+    def __init__(self, steering_enable=True, detector_enable=True):
+        self.state = RegisterState()
+        self.steering_enable = steering_enable
+        self.detector_enable = detector_enable
+        self.windows = [[] for _ in range(WARPS)]
+        self.pending = [[False] * REGISTERS for _ in range(WARPS)]
+        self.head_age = [None] * WARPS
+        self.clock = 0
+        self.next_identifier = 0
+
+    def reset(self):
+        self.state.reset()
+        self.windows = [[] for _ in range(WARPS)]
+        self.pending = [[False] * REGISTERS for _ in range(WARPS)]
+        self.head_age = [None] * WARPS
+
+    def decode(self, warp, instruction):
+        self.next_identifier += 1
+        self.windows[warp].append(Pending(self.next_identifier, warp, instruction))
+        if len(self.windows[warp]) == 1:
+            self.head_age[warp] = self.clock
+        self.clock += 1
+        return self.next_identifier
+
+    def ready(self, warp):
+        if not self.windows[warp]:
+            return False
+        instruction = self.windows[warp][0].instruction
+        for register in instruction.valid_sources():
+            if self.pending[warp][register]:
+                return False
+        if instruction.dst_valid and self.pending[warp][instruction.dst]:
+            return False
+        return True
+
+    def select(self):
+        candidates = [warp for warp in range(WARPS) if self.ready(warp)]
+        if not candidates:
+            return None
+        warp = min(candidates, key=lambda candidate: self.head_age[candidate])
+        entry = self.windows[warp].pop(0)
+        payload = dispatch_payload(self.state, warp, entry.instruction, self.steering_enable)
+        if entry.instruction.dst_valid:
+            self.pending[warp][entry.instruction.dst] = True
+        self.clock += 1
+        self.head_age[warp] = self.clock if self.windows[warp] else None
+        return entry.identifier, payload
+
+    def writeback(self, warp, register, lanes, mask):
+        self.pending[warp][register] = False
+        return self.state.apply_writeback(warp, register, lanes, mask, self.detector_enable)
+
+    def scalar_result(self, warp, register, base, stride):
+        self.pending[warp][register] = False
+        return self.state.apply_scalar_result(warp, register, base, stride)

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+import sys
+import tempfile
+from pathlib import Path
+
+import isu_model as model
+import make_cases
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, condition):
+    if condition:
+        results["passed"] += 1
+    else:
+        results["failed"] += 1
+        print(f"FAILED {name}")
+
+
+def instruction(sources=(), dst=None, scalar_class=3, full_mask=True):
+    slots = list((register, True) for register in sources)
+    while len(slots) < 3:
+        slots.append((0, False))
+    return model.Instruction(dst=dst or 0, dst_valid=dst is not None, sources=tuple(slots), scalar_class=scalar_class, full_mask=full_mask)
+
+
+# detector
+check("uniform", model.detect([9] * 32, model.FULL_MASK, True) == (model.UNIFORM, 9, 0))
+check("affine", model.detect(model.expand(5, 3), model.FULL_MASK, True) == (model.AFFINE, 5, 3))
+check("wrap-around", model.detect(model.expand(0xFFFF_FFF0, 1), model.FULL_MASK, True) == (model.AFFINE, 0xFFFF_FFF0, 1))
+check("negative stride", model.detect(model.expand(0, model.WORD), model.FULL_MASK, True) == (model.AFFINE, 0, model.WORD))
+single_lane = []
+for lane in range(32):
+    lanes = model.expand(100, 7)
+    lanes[lane] += 1
+    single_lane.append(model.detect(lanes, model.FULL_MASK, True)[0])
+check("each single lane off", all(tag == model.VECTOR for tag in single_lane))
+check("partial mask", model.detect([9] * 32, 0x7FFF_FFFF, True)[0] == model.VECTOR)
+check("enable cleared", model.detect([9] * 32, model.FULL_MASK, False)[0] == model.VECTOR)
+check("scalar result tags", (model.scalar_result_tag(0), model.scalar_result_tag(4)) == (model.UNIFORM, model.AFFINE))
+
+# steering
+U, A, V = model.UNIFORM, model.AFFINE, model.VECTOR
+check("class 0 never", model.steer(instruction((1,), 3, 0), [U, V, V], True) == model.PORT_VECTOR)
+check("class 1 uniform", model.steer(instruction((1, 2), 3, 1), [U, U, V], True) == model.PORT_SCALAR)
+check("class 1 product of affine", model.steer(instruction((1, 1), 3, 1), [A, A, V], True) == model.PORT_VECTOR)
+check("class 2 one affine", model.steer(instruction((1, 2), 3, 2), [A, U, V], True) == model.PORT_SCALAR)
+check("class 2 two affine", model.steer(instruction((1, 2), 3, 2), [A, A, V], True) == model.PORT_VECTOR)
+check("class 3 two affine", model.steer(instruction((1, 2), 3, 3), [A, A, V], True) == model.PORT_SCALAR)
+check("class 3 vector source", model.steer(instruction((1, 2), 3, 3), [A, V, V], True) == model.PORT_VECTOR)
+check("no source fits", model.steer(instruction((), 3, 1), [V, V, V], True) == model.PORT_SCALAR)
+check("partial mask goes vector", model.steer(instruction((), 3, 1, full_mask=False), [V, V, V], True) == model.PORT_VECTOR)
+check("steering disabled", model.steer(instruction((1,), 3, 3), [U, V, V], False) == model.PORT_VECTOR)
+check("invalid source tag ignored", model.steer(instruction((1,), 3, 1), [U, A, V], True) == model.PORT_SCALAR)
+
+# instruction word
+word_instruction = model.Instruction(dst=63, dst_valid=True, sources=((1, True), (62, False), (33, True)), scalar_class=2, full_mask=False, operation=(1 << 33) - 5)
+check("encode and decode", model.Instruction.decode(word_instruction.encode()) == word_instruction)
+check("field positions", model.Instruction(dst=5, dst_valid=True, scalar_class=3, full_mask=True).encode() == (5 | 1 << 6 | 3 << 28 | 1 << 30))
+
+# dispatch payload
+state = model.RegisterState()
+state.apply_writeback(2, 7, model.expand(10, 2), model.FULL_MASK, True)
+state.apply_scalar_result(2, 8, 44, 0)
+payload = model.dispatch_payload(state, 2, instruction((7, 8), 8, 3, full_mask=False), True)
+check("partial mask carries old destination", payload.port == model.PORT_VECTOR and payload.dst_tag == U and payload.dst_old == 44)
+check("operands", payload.operands == ((2 << 32) | 10, 44, 0) and payload.source_tags == (A, U, V))
+check("tag field", payload.tag_field() == (A | U << 2 | U << 6))
+payload = model.dispatch_payload(state, 2, instruction((7, 8), 8, 3), True)
+check("scalar dispatch has no old destination", payload.port == model.PORT_SCALAR and payload.dst_old == 0 and payload.tag_field() == (A | U << 2))
+state.reset()
+check("reset clears tags", state.tag(2, 7) == V and state.compressed(2, 7) == 0)
+
+# bank arbitration
+check("two reads in one bank", model.hold_cycles({1, 9}, []) == 1)
+check("three reads in one bank", model.hold_cycles({1, 9, 17}, []) == 2)
+check("read meets write", model.hold_cycles({5}, [{5}]) == 1)
+check("reads in parallel banks", model.hold_cycles({1, 9, 2, 10}, []) == 1)
+check("no reads", model.hold_cycles(set(), [{1}]) == 0)
+reads = model.bank_reads(instruction((4, 4, 12), 4, 0), [U, U, A], U, model.PORT_VECTOR)
+check("one register read once", reads == {4, 12})
+check("vector source not read", model.bank_reads(instruction((4, 5), None, 0), [V, U, V], V, model.PORT_VECTOR) == {5})
+
+# timing
+check("dependent at t + 5", model.earliest_dispatch(model.writeback_commit_cycle(100)) == 105)
+check("scalar result at t + 4", model.earliest_dispatch(model.scalar_commit_cycle(100, 3, lambda cycle: set())) == 104)
+check("scalar result waits for W2", model.scalar_commit_cycle(100, 3, lambda cycle: {3} if cycle in (101, 102) else set()) == 103)
+
+# in-order issue with hazards
+issue = model.IssueModel()
+first = issue.decode(0, instruction((), 5, 0))
+second = issue.decode(0, instruction((5,), 6, 0))
+third = issue.decode(1, instruction((), 7, 0))
+order = [issue.select()[0], issue.select()]
+check("dependent waits", order[0] == first and order[1][0] == third and issue.select() is None)
+issue.writeback(0, 5, [3] * 32, model.FULL_MASK)
+identifier, payload = issue.select()
+check("dependent after writeback", identifier == second and payload.source_tags[0] == U and payload.operands[0] == 3)
+waw = model.IssueModel()
+waw.decode(3, instruction((), 9, 0))
+waw.decode(3, instruction((), 9, 0))
+waw.select()
+check("write after write waits", waw.select() is None)
+oldest = model.IssueModel()
+oldest.decode(4, instruction((), 1, 0))
+oldest.decode(5, instruction((), 1, 0))
+oldest.decode(4, instruction((), 2, 0))
+check("oldest first", [oldest.select()[1].warp for _ in range(3)] == [4, 5, 4])
+
+# generated tables are current
+with tempfile.TemporaryDirectory() as folder:
+    folder = Path(folder)
+    make_cases.write_detector(folder / "detect.mem")
+    make_cases.write_steering(folder / "steering.mem")
+    make_cases.write_conflict(folder / "conflict.mem")
+    for name in ("detect.mem", "steering.mem", "conflict.mem"):
+        committed = make_cases.CASES / name
+        check(f"{name} is current", committed.exists() and committed.read_text() == (folder / name).read_text())
+
+steering_table = [int(line, 16) for line in (make_cases.CASES / "steering.mem").read_text().splitlines() if line and not line.startswith("//")]
+scalar_entries = sum(1 for value in steering_table[:1024] if (value >> 13) & 1)
+check("steering table size", len(steering_table) == 1025 and steering_table[1024] == 0x8000)
+check("scalar entries only with enable and full mask", all(not (value >> 13) & 1 or ((value >> 11) & 3) == 3 for value in steering_table[:1024]))
+# class 1: 2^3 source states fit, class 2: 8 + 3 * 4, class 3: 3^3
+check("scalar entry count", scalar_entries == 8 + 20 + 27)
+
+print(f"{results['passed']} passed, {results['failed']} failed")
+sys.exit(1 if results["failed"] else 0)
