@@ -6,7 +6,7 @@ PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place report picture ci ci-sources ci-flow check-design check-targets early equivalence FORCE
+.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model check-design check-targets early equivalence FORCE
 all: report picture
 
 # content stamps
@@ -62,6 +62,10 @@ $(BUILD)/7_placed.png: $(BUILD)/picture.inputs
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -n 20 $(BUILD)/picture.log; exit 1; }
 picture: $(BUILD)/7_placed.png
 
+# front-page picture, committed; a cell is too small to draw at this width, so the full picture is reduced
+doc/images/placed.png: $(BUILD)/7_placed.png
+	convert $< -resize 600x400 -colors 32 $@
+
 # checks for every landing
 check-design: $(BUILD)/7_placed.odb
 	@failed=0; for mode in func capture shift; do \
@@ -84,9 +88,24 @@ equivalence: $(BUILD)/7_placed.v
 
 ci-flow: check-design early check-targets equivalence
 
-ci-sources:
-	signoff run signoff/isu.toml --only lock,design,bench
+# documents parse without a warning
+docs:
+	@for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning --report=warning $$file /dev/null || exit 1; done
 
-# both halves run, whichever fails first
+# reference model self-test
+model:
+	python3 model/test_model.py
+
+ci-sources:
+	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
+
+# every step runs, whichever fails, and the last line counts them
+CI_STEPS = docs model check-design early check-targets equivalence ci-sources
+
 ci:
-	@status=0; $(MAKE) ci-flow || status=1; $(MAKE) ci-sources || status=1; exit $$status
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "ci $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS in
+functional mode, in ps, from the flow's own timer at the stage reached.
+Hold, overflow and DRC are empty until the stage that measures them exists.
+Area is the placed standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - 332eb3b
+     - synthesis at depths 1, 2 and 3
+     - +6, +14, +8 (estimate)
+     - 0
+     -
+     -
+     -
+     - 6,244, 7,177, 8,126
+     - `r01_depth`_
+   * - r02
+     - 332eb3b
+     - detailed placement, ideal clocks
+     - +103.8
+     - 0
+     -
+     -
+     -
+     - 8,454
+     - `r02_first_placement`_
+
+.. _r01_depth: r01_depth.rst
+.. _r02_first_placement: r02_first_placement.rst
