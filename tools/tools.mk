@@ -23,3 +23,6 @@ REQUIRED_COMMANDS = gatesyn laypnr poppy eqcheck signoff openroad verilator yosy
 check-tools:
 	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; done
 	@echo "tools: all present"
+
+# four-state simulation of a file list with one top: list, top
+FOUR_STATE = poppy sim -f $(1) --top $(2) --seed 1
