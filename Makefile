@@ -6,7 +6,7 @@ PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model check-design check-targets early equivalence FORCE
+.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model reset-check check-design check-targets early equivalence FORCE
 all: report picture
 
 # content stamps
@@ -92,6 +92,13 @@ ci-flow: check-design early check-targets equivalence
 docs:
 	@for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning --report=warning $$file /dev/null || exit 1; done
 
+# no control output unknown after reset, in a four-state simulation of the sources
+reset-check:
+	@mkdir -p build/reset
+	@printf '%s\n' $(SOURCES) sim/*.v tb/cells/*.v tests/reset/isu_reset_tb.sv > build/reset/files.f
+	$(call FOUR_STATE,build/reset/files.f,isu_reset_tb) > build/reset/reset_check.log 2>&1 || { tail -n 20 build/reset/reset_check.log; exit 1; }
+	@grep '^RESET PASS' build/reset/reset_check.log
+
 # reference model self-test
 model:
 	python3 model/test_model.py
@@ -100,7 +107,7 @@ ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model check-design early check-targets equivalence ci-sources
+CI_STEPS = docs model reset-check check-design early check-targets equivalence ci-sources
 
 ci:
 	@passed=0; failed=0; \
