@@ -429,7 +429,10 @@ every group gets the same number of shift edges between two captures.
 
 In capture and shift, ``core_rst_n`` and ``fabric_rst_n`` bypass their
 synchronizers and act on their domains as inputs timed on ``test_clk``.
-``test_mode`` changes only while both resets are asserted.
+``test_mode`` changes only while both resets are asserted. In capture and
+shift, ``core_clk`` and ``fabric_clk`` are not used, and in capture every
+register of the core and fabric domains, the AHB slave included, is clocked
+only on the ``test_clk`` edge that ends phase 0.
 
 Control registers
 -----------------
@@ -516,7 +519,11 @@ the same core cycle leave the written value.
 
 A core register access is carried to the core domain by a four-phase
 handshake and inserts wait states (``ahb_hreadyout`` low) until the core has
-answered. While the core domain is in reset, an access to a core register
+answered. The core carries out the access in one core cycle, which ends at
+least two ``fabric_clk`` cycles before the transfer completes, since the
+acknowledge returns through a two-stage synchronizer. A read returns the
+register's value in that cycle, and a written counter counts every event
+after it. While the core domain is in reset, an access to a core register
 gets an ERROR response and changes nothing. ``ID`` and unmapped addresses
 answer with no wait state in either case.
 
@@ -557,7 +564,9 @@ reset with ``fabric_rst_n``.
 The fabric domain leaves reset at the third ``fabric_clk`` rising edge after
 ``fabric_rst_n`` rises, and the block accepts AHB transfers from that edge
 on. A master that leaves reset with ``fabric_rst_n`` must take it through a
-synchronizer of at least three stages, or wait as long. The AHB slave sees
+synchronizer of at least three stages, or wait as long. A transfer
+presented before that edge is ignored, with ``ahb_hreadyout`` high and an
+OKAY response. The AHB slave sees
 the core domain's reset state through a synchronizer. An access to a core
 register can be held in wait states for up to four ``fabric_clk`` cycles
 after ``core_rst_n`` falls before its ERROR response, and an access whose
@@ -626,6 +635,10 @@ With no bank conflicts, no back-pressure and enough independent work, the
 block issues one instruction and accepts one writeback per core cycle. A
 selected instruction reaches its dispatch port three cycles after the select
 when the port is not back-pressured and no bank conflict holds it.
+The window refill serves the warps round robin. With no back-pressure and
+no bank conflict, an instruction that is the only one waiting in its warp,
+and whose sources and destination have no result pending, reaches its
+dispatch port at most 40 core cycles after its decode transfer.
 Measured at the ports, an instruction whose last source is written back at
 the transfer of cycle ``t`` can be dispatched, at the earliest, in cycle
 ``t + 5``. A dependent of a scalar result transferred in cycle ``t`` can be

@@ -39,6 +39,17 @@ Area is the placed standard-cell area without macros.
      -
      - 8,454
      - `r02_first_placement`_
+   * - r03
+     - this record's commit
+     - mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r03_mutants`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
+.. _r03_mutants: r03_mutants.rst
