@@ -40,7 +40,7 @@ Area is the placed standard-cell area without macros.
      - 8,454
      - `r02_first_placement`_
    * - r03
-     - this record's commit
+     - 52d9608
      - mutants and coverage
      -
      -

@@ -41,7 +41,7 @@ the bench, and nothing in the RTL changed.
        instruction at 40 cycles
 
 Result of ``signoff run --only bench,mutants,coverage`` on the tightened
-bench (the bench of the commit that adds this record): 29 of 30 caught over
+bench (commit 52d9608): 29 of 30 caught over
 all modules and 19 of 20 in control logic, both above their bars, with
 100% of lines (515) and branches (210) covered.
 
