@@ -55,7 +55,7 @@ mode: replace
 golden_x: {golden_x}
 coarse_cells: true
 clock: [{", ".join(clocks)}]
-constants: {{scan_en: 0}}
+constants: {{scan_en: 0, test_mode: 0}}
 control_rule: off
 hints: ['in/stages']
 threads: 8
