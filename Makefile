@@ -6,7 +6,7 @@ PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model reset-check check-design check-targets early equivalence FORCE
+.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model reset-check check-design check-targets early equivalence scan-sim FORCE
 all: report picture
 
 # content stamps
@@ -32,7 +32,9 @@ $(BUILD)/pins.inputs: $(BUILD)/2_macros.odb flow/pins.tcl $(STAGE_COMMON)
 $(BUILD)/grid.inputs: $(BUILD)/3_pins.odb flow/grid.tcl $(STAGE_COMMON)
 $(BUILD)/scan.inputs: $(BUILD)/4_grid.odb flow/scan.tcl $(STAGE_COMMON)
 $(BUILD)/global_place.inputs: $(BUILD)/5_scan.odb flow/global_place.tcl $(STAGE_COMMON)
-$(BUILD)/detail_place.inputs: $(BUILD)/6_global.odb flow/detail_place.tcl $(STAGE_COMMON)
+$(BUILD)/groups.inputs: $(BUILD)/6_global.odb flow/groups.tcl $(STAGE_COMMON)
+$(BUILD)/stitch.inputs: $(BUILD)/6_1_groups.odb flow/stitch.tcl $(STAGE_COMMON)
+$(BUILD)/detail_place.inputs: $(BUILD)/6_2_stitched.odb flow/detail_place.tcl $(STAGE_COMMON)
 $(BUILD)/report.inputs: $(BUILD)/7_placed.odb flow/report.tcl $(STAGE_COMMON)
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.inputs
@@ -45,8 +47,12 @@ $(BUILD)/4_grid.odb: $(BUILD)/grid.inputs
 	$(call run_logged,$(BUILD)/grid.log,$(LAYOUT) flow/grid.tcl)
 $(BUILD)/5_scan.odb: $(BUILD)/scan.inputs
 	$(call run_logged,$(BUILD)/scan.log,$(LAYOUT) flow/scan.tcl)
-$(BUILD)/6_global.odb: $(BUILD)/global_place.inputs
+$(BUILD)/6_global.odb $(BUILD)/6_global.v &: $(BUILD)/global_place.inputs
 	$(call run_logged,$(BUILD)/global_place.log,$(LAYOUT) flow/global_place.tcl)
+$(BUILD)/6_1_groups.odb: $(BUILD)/groups.inputs
+	$(call run_logged,$(BUILD)/groups.log,$(LAYOUT) flow/groups.tcl)
+$(BUILD)/6_2_stitched.odb $(BUILD)/scan_chains.txt &: $(BUILD)/stitch.inputs
+	$(call run_logged,$(BUILD)/stitch.log,$(LAYOUT) flow/stitch.tcl)
 $(BUILD)/7_placed.odb $(BUILD)/7_placed.def $(BUILD)/7_placed.v &: $(BUILD)/detail_place.inputs
 	$(call run_logged,$(BUILD)/detail_place.log,$(LAYOUT) flow/detail_place.tcl)
 $(BUILD)/7_placed_timing.rpt: $(BUILD)/report.inputs
@@ -79,14 +85,24 @@ check-design: $(BUILD)/7_placed.odb
 early: $(BUILD)/7_placed.def
 	signoff run signoff/isu.toml --early $(BUILD)/7_placed.def
 
-check-targets: $(BUILD)/7_placed.odb
+check-targets: $(BUILD)/7_placed.odb $(BUILD)/scan_chains.txt
 	@$(LAYOUT) flow/check_targets.tcl > $(BUILD)/check_targets.log 2>&1; status=$$?; \
 	grep '^target' $(BUILD)/check_targets.log || tail -n 20 $(BUILD)/check_targets.log; exit $$status
 
-equivalence: $(BUILD)/7_placed.v
-	$(EQUIVALENCE) $(BUILD)/7_placed.v $(BUILD)/sources.txt $(BUILD)/stages $(BUILD)/equivalence
+# the netlist of global placement, the last one before the clock gates are cloned by region
+equivalence: $(BUILD)/6_global.v
+	$(EQUIVALENCE) $(BUILD)/6_global.v $(BUILD)/sources.txt $(BUILD)/stages $(BUILD)/equivalence
 
-ci-flow: check-design early check-targets equivalence
+# scan shift through every chain, of the placed netlist unless SCAN_NETLIST names another
+SCAN_NETLIST ?= $(BUILD)/7_placed.v
+scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+	@mkdir -p $(BUILD)/scan_sim
+	@python3 tests/scan/cell_models.py $(SCAN_NETLIST) $(BUILD)/scan_sim/cells.v
+	@printf '%s\n' $(BUILD)/scan_sim/cells.v sim/fakeram7_128x64.v sim/fakeregfile_128x64.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(BUILD)/scan_sim/files.f
+	@$(call NETLIST_SIM,$(BUILD)/scan_sim/files.f,scan_shift_tb,+chains=$(BUILD)/scan_chains.txt) > $(BUILD)/scan_sim/scan_sim.log 2>&1; status=$$?; \
+	grep '^scan shift\|passed, ' $(BUILD)/scan_sim/scan_sim.log || tail -n 20 $(BUILD)/scan_sim/scan_sim.log; exit $$status
+
+ci-flow: check-design early check-targets equivalence scan-sim
 
 # documents parse without a warning
 docs:
@@ -107,7 +123,7 @@ ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model reset-check check-design early check-targets equivalence ci-sources
+CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim ci-sources
 
 ci:
 	@passed=0; failed=0; \

@@ -157,8 +157,9 @@ verdict "slvt share" [expr {$share > 35.0}] [format "%d of %d cells, %.1f%%, at 
 
 # scan
 # every flop is a scan flop whose scan enable comes from scan_en through buffers and inverter
-# pairs, but the stagger phase counter, clocked straight from test_clk, and the reset
-# synchronizers, which have an asynchronous clear.
+# pairs, but the stagger phase counter, clocked straight from test_clk, the reset
+# synchronizers, which have an asynchronous clear, and the stages of the crossing
+# synchronizers, which must stay off the chains.
 proc port_behind {net} {
   set inversions 0
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -183,15 +184,170 @@ set scanned 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set synchronizer [string match *_sync.stage* [$inst getName]]
   if {[string match SDF* $master]} {
     if {[port_behind [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend faults "[$inst getName] SE not on scan_en" }
+    if {$synchronizer} { lappend faults "[$inst getName] is a synchronizer stage on a chain" }
     incr scanned
   } elseif {[string match DFF* $master]} {
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq $test_clock || [string match DFFASR* $master]} { lappend plain [$inst getName] } else { lappend faults "[$inst getName] not a scan flop" }
+    if {$clock eq $test_clock || [string match DFFASR* $master] || $synchronizer} { lappend plain [$inst getName] } else { lappend faults "[$inst getName] not a scan flop" }
   }
 }
 verdict "scan flops" [llength $faults] [expr {[llength $faults] ? "[llength $faults] faults, such as [lrange $faults 0 3]" : "$scanned scan flops on scan_en, [llength $plain] plain: [lsort $plain]"}]
-puts "target chains: not judged, the chains are stitched after global placement in a later step"
+
+# chains
+# each chain is followed from its scan_in port along the scan inputs, through buffers,
+# inverters and lockup latches, to the gate that drives its scan_out port. a flop belongs to
+# the group of the core root behind its clock, and the fabric root belongs to group 0.
+proc buffer_like {master} { regexp {^(BUF|INV|CKINV|HB)} $master }
+
+proc output_port {net} {
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] || ![buffer_like $master]} continue
+    set port [output_port [[[$iterm getInst] getFirstOutput] getNet]]
+    if {$port ne ""} { return $port }
+  }
+  return ""
+}
+
+proc scan_loads {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
+      lappend found [list $inst $inverted]
+    } elseif {[buffer_like $master]} {
+      lappend found {*}[scan_loads [[$inst getFirstOutput] getNet] [expr {$inverted ^ [string match *INV* $master]}]]
+    } elseif {[string match AND* $master] && [string match scan_out* [output_port [[$inst getFirstOutput] getNet]]]} {
+      lappend found [list $inst $inverted]
+    }
+  }
+  return $found
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || $driver eq ""} { return "" }
+    set name [$driver getName]
+    if {[regexp {^u_clock_test\.u_core_root_(\d+)\.u_mux_cell$} $name -> g]} { return [list core $g] }
+    if {$name eq "u_clock_test.u_fabric_root.u_mux_cell"} { return [list fabric 0] }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[buffer_like $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# the description that the stitch stage hands off, by chain
+set described [dict create]
+set description_fault ""
+if {[catch {open $build/scan_chains.txt} file]} {
+  set description_fault "no chain description"
+} else {
+  foreach line [split [read $file] \n] {
+    set words [regexp -inline -all {\S+} $line]
+    switch [lindex $words 0] {
+      chain { set current [lindex $words 1]; dict set described $current output [lindex $words end]; dict set described $current cells {} }
+      cell - lockup { dict with described $current { lappend cells [list [lindex $words end-2] [lindex $words end]] } }
+    }
+  }
+  close $file
+}
+
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set faults {}
+set lengths {}
+set lockups 0
+set stitched 0
+set group_counts [dict create 0 0 1 0 2 0 3 0]
+for {set index 0} {$index < 16} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend faults "scan_in\[$index\] is missing or open"
+    continue
+  }
+  set net [$port getNet]
+  set inverted 0
+  set length 0
+  set groups {}
+  set after_fabric 0
+  set latched 0
+  set cells {}
+  while {1} {
+    set loads [scan_loads $net $inverted]
+    if {[llength $loads] != 1} {
+      lappend faults "chain $index has [llength $loads] scan loads after $length cells"
+      break
+    }
+    lassign [lindex $loads 0] inst inverted
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set root [clock_root $inst]
+      if {$root eq ""} { lappend faults "[$inst getName] has no clock root" }
+      if {$after_fabric && [lindex $root 0] eq "core" && !$latched} { lappend faults "chain $index passes from the fabric tree to a core tree at [$inst getName] without a lockup latch" }
+      set after_fabric [expr {[lindex $root 0] eq "fabric"}]
+      set latched 0
+      lappend groups [lindex $root 1]
+      lappend cells [list [string map {\\ {}} [$inst getName]] $inverted]
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      set inverted [expr {!$inverted}]
+    } elseif {[string match DLL* $master]} {
+      if {[lindex [clock_root $inst] 0] ne "fabric"} { lappend faults "lockup latch [$inst getName] is not on the fabric tree" }
+      set latched 1
+      incr lockups
+      lappend cells [list [$inst getName] $inverted]
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set out [output_port [[$inst getFirstOutput] getNet]]
+      if {$out ne "scan_out\[$index\]"} { lappend faults "chain $index ends on $out" }
+      set other [lindex [lmap pin [$inst getITerms] { if {[$pin isInputSignal] && [$pin getNet] ne $net} { $pin getNet } else continue }] 0]
+      if {$other ne $test_mode_net && [port_behind $other] ne "test_mode"} { lappend faults "scan_out\[$index\] is not gated by test_mode" }
+      break
+    }
+    if {$net eq "NULL" || $length > $scanned} {
+      lappend faults "chain $index is open or loops after $length cells"
+      break
+    }
+  }
+  set own [lsort -unique $groups]
+  if {$own ne [expr {$index / 4}]} { lappend faults "chain $index lies in groups $own, where [expr {$index / 4}] is planned" }
+  if {[llength $own] == 1} { dict incr group_counts $own $length }
+  if {$description_fault eq "" && (![dict exists $described $index] || [dict get $described $index cells] ne $cells ||
+      [dict get $described $index output] != $inverted)} {
+    lappend faults "chain $index differs from its description"
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+if {$description_fault ne ""} { lappend faults $description_fault }
+if {$stitched != $scanned} { lappend faults "$stitched of $scanned scan flops on the chains" }
+
+# balance, and the scan ports on the west edge
+set lengths [lsort -integer $lengths]
+set longest [lindex $lengths end]
+set spread [expr {$longest ? 100.0 * ($longest - [lindex $lengths 0]) / $longest : 100.0}]
+if {[llength $lengths] != 16 || $spread > 2.0} { lappend faults [format "%d chains, spread %.2f%%" [llength $lengths] $spread] }
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x - [$die xMin] > [$die xMax] - $x || $x - [$die xMin] > [$die dy] / 4} { lappend faults "[$bterm getName] off the west edge" }
+}
+verdict "chains" [llength $faults] [expr {[llength $faults] ? "[llength $faults] faults, such as [lrange $faults 0 3]" :
+  [format "16 chains of %d to %d cells, spread %.2f%% of 2%% allowed, groups of %s scan flops, each chain in its own, %d lockup latch(es), scan ports west, outputs gated by test_mode, as described" [lindex $lengths 0] $longest $spread [join [dict values $group_counts] /] $lockups]}]
 
 exit [expr {$failures > 0}]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage $build/6_global.odb
+open_stage $build/6_2_stitched.odb
 
 detailed_placement
 improve_placement

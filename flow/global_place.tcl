@@ -9,3 +9,4 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 save_stage 6_global
+write_verilog -remove_cells [list $tap_master] $build/6_global.v
