@@ -254,7 +254,10 @@ The hand-off comes from one clean build of the project.
    * - SDC
      - constraints of each mode
    * - chain description
-     - group, ports, length and register order of each chain
+     - group, ports, length and register order of each chain, and the
+       inversion of each register against the bit shifted in at ``scan_in``
+       (the kit's scan flop has only an inverted output, so each register
+       holds the inverse of the one before it)
    * - IR reports
      - functional and shift analyses at the worst placement
 
