@@ -72,6 +72,9 @@ picture: $(BUILD)/7_placed.png
 doc/images/placed.png: $(BUILD)/7_placed.png
 	convert $< -resize 600x400 -colors 32 $@
 
+# clock trees, routing, layout stream and the whole sign-off
+include flow/backend.mk
+
 # checks for every landing
 check-design: $(BUILD)/7_placed.odb
 	@failed=0; for mode in func capture shift; do \

@@ -1,8 +1,14 @@
-include = "signoff/isu.limits.toml"
+include = ["signoff/isu.limits.toml", "signoff/power-$variant.toml"]
 design = "design.json"
+
+# the IR analysis, functional by default; -D variant=shift gives the shift one
+[vars]
+variant = "func"
 
 [files]
 synth = "build/flow/synth.v"
+def = "build/backend/11_final.def"
+gds = "build/backend/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +35,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the fabric tree to a core tree, so that the later tree cannot take the bit of the same shift edge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word addressed, so address bits 1 and 0 are ignored, and only htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or BUSY"
+
+# clock domain crossings in functional mode. in capture and shift every register runs from the
+# test clock and the tester drives the reset pins as inputs timed on it, so those modes have no
+# crossing of their own.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.request", "u_control.acknowledge"]
+modes = ["func"]
+reason = "request and acknowledge of the four-phase handshake between the AHB slave and the core registers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_slave.request_address", "u_control.u_ahb_slave.request_write", "u_control.u_ahb_slave.request_write_data"]
+modes = ["func"]
+reason = "address, direction and write data load only when the fabric side starts a request and are read in the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_read_data"]
+modes = ["func"]
+reason = "read data loads only when the core answers a request and is taken on the fabric side only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_test.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core domain's reset state reaches the AHB slave through a two-flop synchronizer, so that an access to a core register in reset gets an ERROR response"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_test.u_core_reset_sync.stage1", "u_clock_test.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "reset synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_clock_test.u_fabric_reset_sync.stage1", "u_clock_test.u_fabric_reset_sync.stage2"]
+modes = ["func"]
+reason = "reset synchronizer of the fabric domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset pin also asserts its domain's synchronous reset at once, before any clock edge, and stays low for at least 16 fabric_clk cycles with both clocks running, so every register settles into reset; the release reaches the registers only through the synchronizer"
