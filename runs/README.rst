@@ -49,7 +49,18 @@ Area is the placed standard-cell area without macros.
      -
      -
      - `r03_mutants`_
+   * - r04
+     - 01a9b26
+     - whole sign-off of the routed design
+     - -1047 (scan input paths), +118 otherwise
+     - 15.56 ns over 15 paths
+     - -31.8
+     - not recorded
+     - 0 (router check and kit deck)
+     -
+     - `r04_first_signoff`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r03_mutants: r03_mutants.rst
+.. _r04_first_signoff: r04_first_signoff.rst

@@ -14,34 +14,49 @@ four of them and the chip 384.
 
 *Placed design of run r02 (die 171.7 by 114.5 um): the eight affine register
 file banks in two columns with their pins facing inward, the instruction
-buffer at the north. Drawn by `flow/picture.tcl`, reduced for this page.*
+buffer at the north. Drawn by `flow/picture.tcl`, reduced for this page
+(`make doc/images/placed.png`).*
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and
-passes its testbench; it is synthesized and placed on the designed
-floorplan with scan flops and clock gates in, and meets 900 MHz at SS after
-placement with ideal clocks. Clock trees, scan chains, routing, GDS and the
-full sign-off run are not done yet, so every check after placement is open.
+passes its testbench, coverage and mutant checks. The design has been taken
+through placement, stagger groups, sixteen scan chains, clock trees,
+routing and the layout stream, and the whole sign-off has run once on it
+(run r04). Its verdict is not PASS: 15 paths from the scan inputs miss
+timing, two scan enable pins are 3 ps over the slew limit, the IR analysis
+has no figure because the power mesh does not meet the bumps at the worst
+offset, and the bench's shift run does not yet allow for stitched chains.
+Each miss stands in `signoff/pending` with its figure, and
+`runs/r04_first_signoff.rst` gives the causes and the next fixes.
 
-Figures below come from commit 332eb3b (runs r01 and r02 in `runs/`, and
-`signoff run --only lock,design,bench,coverage,mutants` on that commit).
+Placement figures come from commit 332eb3b (runs r01 and r02), the mutant
+figures from 52d9608 (r03) and the routed figures from the scripts of
+01a9b26 (r04, built from the working copy just before that commit).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, no negative slack | +103.8 ps after placement, ideal clocks | open until routed |
+| Core clock at SS, setup | 1.111 ns, no negative slack | +118 ps after routing (sign-off, func, SS) on every path but 15 scan input paths (-1.047 ns) | open |
+| Hold, every mode, SS and FF | no negative slack | -31.8 ps on the same scan input paths in capture and shift | open |
 | Issue rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Vector writeback rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Select to dispatch port | at most 5 cycles | 3 (`test=workload`) | met |
-| Synthesized cells | about 50,000 (at most 150,000) | 49,739 at depth 2 | met |
+| Synthesized cells | about 50,000 (at most 150,000) | 49,739 at depth 2 (r01) | met |
 | Issue-window depth | 1 to 3, nearest 50,000 cells | 2 | set |
-| Outline and utilization | 3:2 at 56% | 171.72 by 114.48 um, 56.0% | met at floorplan |
-| SLVT share | at most 35% of cells | 12.0% after placement | open until routed |
-| Hold buffers | under 8% of cell area | not measured (no clock tree yet) | open |
-| Scan chains | 16, balanced within 2% | not stitched yet | open |
-| Static IR drop, each workload | 2.4% at the simulated power | not run | open |
-| Coverage | 90% of lines and branches | passed | met |
-| Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (24), control passed | open, in `signoff/pending` |
+| Outline and utilization | 3:2 at 56% | 171.72 by 114.48 um, 56.0% (r02) | met at floorplan |
+| SLVT share | at most 35% of cells | 12.0% after placement (r02) | not measured after routing |
+| Hold buffers | under 8% of cell area | not measured | open |
+| Scan chains | 16, balanced within 2% | 16 chains of 664 or 665 cells, 0.15% spread; shift simulation passes all 16 on the routed netlist | met |
+| Static IR drop, each workload | 2.4% at the simulated power | no figure (mesh misses the bumps at the worst offset) | open |
+| DRC and LVS | the kit's deck, no error | pass (r04) | met |
+| Coverage | 90% of lines and branches | 100% and 100% (r03) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (r03) | met |
+
+The design is flat, so there is no hierarchy to time flat.
+
+![Routed layout](doc/images/routed.png)
+
+*Routed design of run r04, drawn by `flow/images.tcl` and reduced.*
 
 ## Using the repository
 
