@@ -6,6 +6,9 @@ functional mode, in ps, from the flow's own timer at the stage reached.
 Hold, overflow and DRC are empty until the stage that measures them exists.
 Area is the placed standard-cell area without macros.
 
+The RTL is frozen at commit 215c6a4, after run r04 called for no RTL
+change. The outline at freeze is a die of 171.72 by 114.48 um.
+
 .. list-table::
    :header-rows: 1
 

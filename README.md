@@ -54,6 +54,16 @@ figures from 52d9608 (r03) and the routed figures from the scripts of
 
 The design is flat, so there is no hierarchy to time flat.
 
+## RTL freeze
+
+The RTL is frozen at commit 215c6a4, the last change to `rtl/`: the first
+whole sign-off (r04) calls for no RTL change, since its misses lie in the
+constraints, the scan enable buffering, the power mesh and the bench. A
+later RTL change needs a reason from a report, a review finding or a
+failing test. The outline at freeze is a die of 171.72 by 114.48 um
+(19,658.5 um2) with a core of 168.91 by 110.16 um (18,607.3 um2), filled to
+56.0% by cells and macros at the floorplan and 63.5% after placement.
+
 ![Routed layout](doc/images/routed.png)
 
 *Routed design of run r04, drawn by `flow/images.tcl` and reduced.*
