@@ -17,7 +17,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 
 # outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the hand-off timing model is written without the driving cell, which would otherwise be
+# counted into every input arc
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # port budgets from the mean clock arrival

@@ -6,6 +6,12 @@ set_case_analysis 0 [get_ports test_mode]
 # functional mode: scan flops load their data and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# scan inputs
+# with scan_en held at 0 no flop selects its scan input, so the paths from scan_in to the
+# first flop of each chain have no setup relation in this mode. their hold check stays,
+# since hold repair pads these paths for capture and shift.
+set_false_path -setup -from [get_ports scan_in*]
+
 # resets
 # core_rst_n asserts at the synchronizer clears and the synchronous resets without a clock;
 # one core period bounds its skew.
