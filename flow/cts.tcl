@@ -37,7 +37,8 @@ proc clock_sinks {net} {
 
 # port buffers
 # ports that reached the netlist after the placement stage buffered the ports, such as those
-# of the scan chains, get their buffer here
+# of the scan chains, get their buffer here. the buffers are kept, since setup repair would
+# otherwise take them off the scan inputs' paths.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fabric_clk test_clk}} continue
@@ -46,7 +47,7 @@ foreach bterm [$block getBTerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
   }
   if {$bare} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_buffer
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_buffer]
     puts "port buffer: [$bterm getName]"
   }
 }
@@ -230,13 +231,22 @@ detailed_placement
 
 save_backend_stage 8_1_tree
 
+# test control trees
+# every mode holds scan_en and test_mode still, so the timer sees no slew on their trees, yet
+# the tester switches both between modes, and test_mode now reaches the roots at the region
+# centres. their case analysis is lifted for this repair, and the modes read below replace
+# these constraints.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin 10
+
 # timing with the trees
 # the constraints are read again now that the tree stands, so that port budgets count from
 # the mean clock arrival, in every mode at both corners
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10
 repair_timing -setup
 
 repair_hold

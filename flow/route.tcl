@@ -10,7 +10,7 @@ report_scenes
 
 # repair on the global routes
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10
 repair_timing -setup
 repair_hold
 detailed_placement
