@@ -1,9 +1,15 @@
-include = ["signoff/isu.limits.toml", "signoff/power-$variant.toml"]
+include = ["signoff/isu.limits.toml", "signoff/power-$variant.toml", "signoff/bumps/placement-$placement.toml"]
 design = "design.json"
+# the timing audits of capture and shift took 58 minutes on one layout, and on the next were
+# still at four fifths of the ports after 60, so every time-out is four times the default
+patience = 4
 
-# the IR analysis, functional by default; -D variant=shift gives the shift one
+# the IR analysis, functional by default; -D variant=shift gives the shift one, and
+# -D placement=N the bumps of another placement of the integration notes. placement 5 gave
+# the largest functional drop.
 [vars]
 variant = "func"
+placement = "5"
 
 [files]
 synth = "build/flow/synth.v"

@@ -2,9 +2,8 @@
 [power]
 mode = "shift"
 workload = "test=shift"
+# the window of steady shifting, after the chains are full
+from_ns = "shift_window_start_ns"
+to_ns = "shift_window_end_ns"
 macro_mw.fakeram7_128x64 = 0.1
 macro_mw.fakeregfile_128x64 = 0.1
-
-# the same bumps as the functional analysis
-sources.VDD = [["M9", 20.32, 12.32], ["M9", 120.32, 12.32], ["M9", 70.32, 62.32]]
-sources.VSS = [["M9", 70.32, 12.32], ["M9", 20.32, 62.32], ["M9", 120.32, 62.32]]
