@@ -1,7 +1,7 @@
 BACKEND := build/backend
 BACKEND_COMMON := flow/backend.tcl flow/common.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: cts route gds images signoff signoff-shift clock-report
+.PHONY: cts route gds images views signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
 
 $(BACKEND)/%.inputs: FORCE
 	@mkdir -p $(BACKEND)
@@ -41,16 +41,63 @@ images: $(BACKEND)/11_final.png
 gds: $(BACKEND)/11_final.gds images
 
 # clock skew, insertion delay and clock slew on the final layout
-clock-report: $(BACKEND)/11_final.odb
-	@$(LAYOUT) flow/clock_report.tcl > $(BACKEND)/clock_report.log 2>&1; status=$$?; \
+clock_report = $(LAYOUT) flow/clock_report.tcl > $(BACKEND)/clock_report.log 2>&1; status=$$?; \
 	grep -E '^(clock network|insertion|groups|slew)' $(BACKEND)/clock_report.log || tail -n 20 $(BACKEND)/clock_report.log; exit $$status
+clock-report: $(BACKEND)/11_final.odb
+	@$(clock_report)
 
-# the whole sign-off, then the shift IR analysis in a folder of its own, then the project's
-# own clock measurement; each runs whatever the others gave
+# the floorplan, scan and cell targets on the final layout, and the scan shift simulation of
+# its netlist
+check-final: $(BACKEND)/11_final.odb $(BUILD)/scan_chains.txt
+	@TARGETS_LAYOUT=$(BACKEND)/11_final.odb $(LAYOUT) flow/check_targets.tcl > $(BACKEND)/check_targets.log 2>&1; status=$$?; \
+	grep '^target' $(BACKEND)/check_targets.log || tail -n 20 $(BACKEND)/check_targets.log; exit $$status
+scan-sim-final: $(BACKEND)/11_final.v
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$<
+
+# hand-off views: timing models at both corners, parasitics, abstract, and copies of the
+# layout stream, netlist, constraints and chain description
+VIEWS := build/views
+$(BACKEND)/views.inputs: $(BACKEND)/11_final.odb flow/views.tcl $(BACKEND_COMMON)
+$(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(VIEWS)/solofra_isu.lef &: $(BACKEND)/views.inputs
+	@mkdir -p $(VIEWS)
+	$(call run_logged,$(VIEWS)/slow.log,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+$(VIEWS)/solofra_isu_fast.lib: $(BACKEND)/views.inputs
+	@mkdir -p $(VIEWS)
+	$(call run_logged,$(VIEWS)/fast.log,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+views: $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu_fast.lib $(BACKEND)/11_final.gds
+	cp $(BACKEND)/11_final.gds $(VIEWS)/solofra_isu.gds
+	cp $(BACKEND)/11_final.v $(VIEWS)/solofra_isu.v
+	cp $(BUILD)/scan_chains.txt $(VIEWS)/solofra_isu_chains.txt
+	cp $(CONSTRAINTS) $(VIEWS)/
+
+# routed picture for the README, reduced like the placed one
+doc/images/routed.png: $(BACKEND)/11_final.png
+	convert $< -resize 600x400 -colors 32 $@
+
+# feed points of the IR analyses, a file for each bump placement of the integration notes
+bumps: $(BACKEND)/11_final.def
+	python3 flow/bumps.py $< signoff/bumps
+
+# both IR analyses at every bump placement, each in a folder of its own; make -j 4 runs four
+# at a time
+IR_RUNS := $(foreach variant,func shift,$(foreach placement,1 2 3 4 5 6 7 8,ir-$(variant)-$(placement)))
+$(IR_RUNS): $(BACKEND)/11_final.gds
+	@mkdir -p build/signoff
+	@signoff run signoff/isu.toml -v -D variant=$(word 2,$(subst -, ,$@)) -D placement=$(word 3,$(subst -, ,$@)) \
+	  --only power,ir --out build/signoff/isu-$@ > build/signoff/isu-$@.log 2>&1; status=$$?; \
+	  grep -E 'drop/V|^SIGNOFF' build/signoff/isu-$@.log | sed 's/^/$@: /'; exit $$status
+.PHONY: $(IR_RUNS)
+ir-placements: $(IR_RUNS)
+
+# the shift IR analysis alone, at the configured placement
 signoff-shift: $(BACKEND)/11_final.gds
 	signoff run signoff/isu.toml -D variant=shift --only power,ir --out build/signoff/isu-shift
 
+# the whole sign-off, then both IR analyses at every bump placement, then the project's own
+# clock measurement, targets and scan shift simulation on the final layout; each runs whatever
+# the others gave
 signoff: gds
 	@status=0; signoff run signoff/isu.toml || status=1; \
-	$(MAKE) signoff-shift || status=1; \
-	$(MAKE) clock-report || status=1; exit $$status
+	$(MAKE) --no-print-directory -j 4 ir-placements || status=1; \
+	( $(clock_report) ) || status=1; \
+	$(MAKE) --no-print-directory check-final scan-sim-final || status=1; exit $$status

@@ -1,6 +1,12 @@
 source flow/common.tcl
 read_libraries
-read_db $build/7_placed.odb
+
+# the placed layout unless TARGETS_LAYOUT names another, such as the final one
+if {[info exists ::env(TARGETS_LAYOUT)]} {
+  read_db $::env(TARGETS_LAYOUT)
+} else {
+  read_db $build/7_placed.odb
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,16 +154,30 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
 set share [expr {100.0 * $slvt / $cells}]
 verdict "slvt share" [expr {$share > 35.0}] [format "%d of %d cells, %.1f%%, at most 35%%" $slvt $cells $share]
 
+# hold buffers
+# hold repair names its cells hold*, and the share is of the standard-cell area without taps
+# and fillers
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
+  set cell_area [expr {$cell_area + [area_of $inst]}]
+  if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + [area_of $inst]}] }
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+verdict "hold buffers" [expr {$share >= 8.0}] [format "%.1f of %.1f um2 of cells, %.2f%%, under 8%%" $hold_area $cell_area $share]
+
 # scan
 # every flop is a scan flop whose scan enable comes from scan_en through buffers and inverter
-# pairs, but the stagger phase counter, clocked straight from test_clk, the reset
+# pairs, but the stagger phase counter, clocked from test_clk through buffers only, the reset
 # synchronizers, which have an asynchronous clear, and the stages of the crossing
 # synchronizers, which must stay off the chains.
 proc port_behind {net} {
@@ -178,7 +198,6 @@ proc port_behind {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-set test_clock [[$block findBTerm test_clk] getNet]
 set faults {}
 set scanned 0
 set plain {}
@@ -190,8 +209,8 @@ foreach inst [$block getInsts] {
     if {$synchronizer} { lappend faults "[$inst getName] is a synchronizer stage on a chain" }
     incr scanned
   } elseif {[string match DFF* $master]} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq $test_clock || [string match DFFASR* $master] || $synchronizer} { lappend plain [$inst getName] } else { lappend faults "[$inst getName] not a scan flop" }
+    set clock [port_behind [[$inst findITerm CLK] getNet]]
+    if {$clock eq "test_clk" || [string match DFFASR* $master] || $synchronizer} { lappend plain [$inst getName] } else { lappend faults "[$inst getName] not a scan flop" }
   }
 }
 verdict "scan flops" [llength $faults] [expr {[llength $faults] ? "[llength $faults] faults, such as [lrange $faults 0 3]" : "$scanned scan flops on scan_en, [llength $plain] plain: [lsort $plain]"}]
