@@ -5,8 +5,7 @@ The architecture plan of Solofra-ISU was reviewed twice against the
 requirements. Each review worked concrete cases through the plan, recomputed
 its budgets and kept only the faults that it could show with a failing case.
 The plan was then fixed as each row states, and the specification and the
-interface specification carry the fixes. Runs marked planned belong to a later
-milestone.
+interface specification carry the fixes.
 
 First review
 ------------
@@ -52,7 +51,7 @@ First review
      - medium
      - The functional analysis counts all nine macros at the active power by
        rule, with the cell activity of the random-data run.
-     - functional IR analysis (planned)
+     - functional IR analysis (run r05)
    * - 5
      - The tag table's clock gates open only when a result addresses their
        warp. In reset no gate opened, so the 2,048 tag flops stayed unknown
@@ -170,15 +169,16 @@ Second review
      - The workload first loads uniform and affine registers in all banks
        and then issues vector instructions that read them, while random
        results go to other registers. The macros stay at 1.6 mW by rule.
-     - ``test=workload``, functional IR analysis (planned)
+     - ``test=workload``, functional IR analysis (run r05)
    * - 5
      - IR drop was analysed at one alignment of the bump grid, while copies
        side by side lie at different offsets and see 3 to 6 VDD bumps.
      - high
-     - The analyses run at the worst offset and polarity, and the M8 and M9
-       mesh is sized for it. The offsets are recorded in the integration
-       notes.
-     - functional and shift IR analyses (planned)
+     - The analyses run at both ends of the worst offset range in both
+       polarities, eight placements, and the M8 and M9 mesh is sized for the
+       worst of them. The placements and the pad each bump needs are
+       recorded in the integration notes.
+     - functional and shift IR analyses at the eight placements (run r05)
    * - 6
      - No minimum reset length was given. A core reset shorter than the
        crossing's round trip could end while the fabric side still held its

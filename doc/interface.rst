@@ -434,6 +434,13 @@ shift, ``core_clk`` and ``fabric_clk`` are not used, and in capture every
 register of the core and fabric domains, the AHB slave included, is clocked
 only on the ``test_clk`` edge that ends phase 0.
 
+While the chains shift, every register carries pattern data, those behind the
+output ports included, so ``vec_valid``, ``sp_issue_valid`` and the other
+registered outputs change with it. The memories are neither read nor written
+while ``scan_en`` is high. A shift or a capture replaces the content of every
+register, so the block returns to functional mode through a reset of both
+domains.
+
 Control registers
 -----------------
 
