@@ -8,9 +8,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # scan inputs
 # with scan_en held at 0 no flop selects its scan input, so the paths from scan_in to the
-# first flop of each chain have no setup relation in this mode. their hold check stays,
-# since hold repair pads these paths for capture and shift.
-set_false_path -setup -from [get_ports scan_in*]
+# first flop of each chain have no setup relation to the core or fabric clock in this mode.
+# one test_clk period bounds them as a crossing, and their hold check stays, since hold
+# repair pads these paths for capture and shift.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
 
 # resets
 # core_rst_n asserts at the synchronizer clears and the synchronous resets without a clock;
