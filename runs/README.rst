@@ -7,7 +7,9 @@ Hold, overflow and DRC are empty until the stage that measures them exists.
 Area is the placed standard-cell area without macros.
 
 The RTL is frozen at commit 215c6a4, after run r04 called for no RTL
-change. The outline at freeze is a die of 171.72 by 114.48 um.
+change. The outline at freeze is a die of 171.72 by 114.48 um. From r04 on,
+slack and hold are the sign-off's own figures. The sign-off's figures of
+the last recorded run stand in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +64,19 @@ change. The outline at freeze is a die of 171.72 by 114.48 um.
      - 0 (router check and kit deck)
      -
      - `r04_first_signoff`_
+   * - r05
+     - da5e0f1
+     - whole sign-off of the routed design, PASS
+     - +78.7
+     - 0
+     - +2.6
+     - 0 after detailed routing (6 congested tiles, at most 1 over, at global route)
+     - 0 (router check and kit deck)
+     - 9,145 (routed)
+     - `r05_second_signoff`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r03_mutants: r03_mutants.rst
 .. _r04_first_signoff: r04_first_signoff.rst
+.. _r05_second_signoff: r05_second_signoff.rst
