@@ -152,16 +152,23 @@ Power and bumps
 
 The block has one supply, VDD and VSS, shared by its cells and macros, with no
 power domains. The bumps have a 50 µm pitch with VDD and VSS alternating in
-both directions, and they land directly on the M9 layer of the block's mesh. The
-limit of 3% static drop per rail at 1.25 times each workload's power covers
-the path from the bumps to the cells. The package and the bumps themselves are
-outside it. Each copy is analysed with only the bumps over its core.
+both directions. Each bump must land on a pad of at least 16 by 16 µm in the
+chip's pad layer above the block, joined by vias to the block's M9 straps of
+the bump's own rail under the pad. The block's M8 and M9 mesh repeats every
+6 µm, with VDD and VSS straps 2 µm wide and 1 µm apart, so a 16 µm pad covers
+at least two M9 straps of each rail at any offset. The limit of 3% static drop
+per rail at 1.25 times each workload's power covers the path from the pads to
+the cells. The package, the bumps and the pads themselves are outside it.
+Each copy is analysed with only the bumps over its core, and each pad is
+modelled as five feed points, 3.5 µm apart, on every M9 strap of its rail
+under it.
 
 A copy may lie at any offset against the bump grid. The offset is given by
 dx, the distance from the west core edge to the first bump column over the
 core, and dy, the distance from the south core edge to the first bump row,
-each between 0 and 50 µm. A bump centred on a core edge counts as outside. For
-the depth-2 outline the bump count depends on the offset as follows.
+each between 0 and 50 µm. The core edges are those of the cell rows, 167.6 by
+110.2 µm. A bump centred on a core edge counts as outside. The bump count
+depends on the offset as follows.
 
 .. list-table::
    :header-rows: 1
@@ -172,30 +179,29 @@ the depth-2 outline the bump count depends on the offset as follows.
      - Columns x rows
      - Bumps
      - VDD bumps
-   * - under 23
-     - under 15.3
+   * - under 17.6
+     - under 10.2
      - 4 x 3
      - 12
      - 6
-   * - under 23
-     - 15.3 to 50
+   * - under 17.6
+     - 10.2 to 50
      - 4 x 2
      - 8
      - 4
-   * - 23 to 50
-     - under 15.3
+   * - 17.6 to 50
+     - under 10.2
      - 3 x 3
      - 9
      - 4 or 5
-   * - 23 to 50
-     - 15.3 to 50
+   * - 17.6 to 50
+     - 10.2 to 50
      - 3 x 2
      - 6
      - 3
 
 The IR analyses cover the worst row of this table at both ends of its range
-in each direction and in both polarities. They are planned for a later
-milestone, with these placements.
+in each direction and in both polarities, in these placements.
 
 .. list-table::
    :header-rows: 1
@@ -207,18 +213,18 @@ milestone, with these placements.
      - Edges 50 µm from the nearest bumps
      - Bump at (dx, dy)
    * - 1, 2
-     - 23
-     - 15.3
+     - 17.6
+     - 10.2
      - east, north
      - VDD, VSS
    * - 3, 4
-     - 23
+     - 17.6
      - 50
      - east, south
      - VDD, VSS
    * - 5, 6
      - 50
-     - 15.3
+     - 10.2
      - west, north
      - VDD, VSS
    * - 7, 8
@@ -227,13 +233,18 @@ milestone, with these placements.
      - west, south
      - VDD, VSS
 
-The offsets are recomputed from the final outline. The report of each
-analysis must name its worst placement and the power of its workload.
+Both analyses meet the limit at every placement (run r05). The largest
+functional drop is 2.31% on VDD at placement 5, and the largest shift drop
+0.42%, against 2.4% at the simulated power. The functional figures count the
+memories at the power of their placeholder views plus the specification's
+1.6 mW each, so they overstate the memories' share.
 
 Hand-off views
 --------------
 
-The hand-off comes from one clean build of the project.
+The hand-off comes from one clean build of the project. ``make views`` writes
+the views below into ``build/views``, and the IR reports come from ``make
+ir-placements``.
 
 .. list-table::
    :header-rows: 1
@@ -246,20 +257,26 @@ The hand-off comes from one clean build of the project.
    * - LEF
      - abstract with pins, supply pins and routing obstructions
    * - Liberty
-     - timing model at SS and FF in functional mode
+     - timing model at SS and FF in functional mode, each written in a
+       session of its own and without the constraints' driving cell, so the
+       shader core's own drivers are not counted twice; it leaves out the
+       exceptions that name an end point, such as the crossing bounds, and
+       can be tighter than the block there
    * - netlist
      - final netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics; the kit's extraction rules have one corner,
+       so one file serves SS and FF
    * - SDC
-     - constraints of each mode
+     - constraints of each mode; they take the port budgets from the mean
+       clock arrival through the sign-off tool's SDC helper
    * - chain description
      - group, ports, length and register order of each chain, and the
        inversion of each register against the bit shifted in at ``scan_in``
        (the kit's scan flop has only an inverted output, so each register
        holds the inverse of the one before it)
    * - IR reports
-     - functional and shift analyses at the worst placement
+     - functional and shift analyses at each of the eight placements
 
 Paths through the SRAM macros rest on typical-only timing views derated by
 10%, so the timing model's figures on those paths are estimates.
