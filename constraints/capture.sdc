@@ -3,8 +3,9 @@ source constraints/common.sdc
 # mode
 # capture: every clock root passes its group clock.
 set_case_analysis 1 [get_ports test_mode]
-# capture: scan flops load their data and clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free in capture. the tester changes it in phase 3, and the stagger gates
+# act on it at the edge that ends that phase, so its tree must settle within one test_clk
+# period, which the timer checks from every test_clk edge to the next group edge.
 
 # group clocks
 set gates [lsort [lmap pin [get_pins -hierarchical *stagger*/GCLK] {get_full_name $pin}]]

@@ -425,7 +425,10 @@ tester asserts ``scan_sync`` once after ``test_mode`` rises, changes
 ``scan_in`` and ``scan_en`` only in phase 3 of the counter, and samples
 ``scan_out`` of group ``g`` in phase ``g + 1`` (modulo 4). A change of
 ``scan_en`` in phase 3 takes effect on the edge that ends that phase, so
-every group gets the same number of shift edges between two captures.
+every group gets the same number of shift edges between two captures. The
+tester may change ``scan_en`` up to 1.0 ns after the ``test_clk`` edge that
+starts phase 3, and the block settles it at every scan flop, clock gate and
+memory enable before the edge that ends that phase.
 
 In capture and shift, ``core_rst_n`` and ``fabric_rst_n`` bypass their
 synchronizers and act on their domains as inputs timed on ``test_clk``.

@@ -35,6 +35,116 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# scan enable tree
+# capture mode times a change of scan_en to the next group edge, one test_clk period later.
+# the tree that design repair grew for it, while every mode held it still, was 15 levels
+# deep, ran through the inverter that synthesis made for the memories' enables, and missed
+# that window by 555 ps. it is taken down here and built again as a balanced tree of placed
+# buffers, each feeding a cluster found by bisecting its loads, and the loads that take the
+# inverted enable get one inverter of their own.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable_loads {}
+set inverted_loads {}
+set old_tree {}
+set nets [list [list $scan_enable 0]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend old_tree $inst
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+    } elseif {$inverted} {
+      lappend inverted_loads $iterm
+    } else {
+      lappend scan_enable_loads $iterm
+    }
+  }
+}
+foreach inst $old_tree {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+foreach iterm $scan_enable_loads {
+  if {[$iterm getNet] ne $scan_enable} {
+    $iterm disconnect
+    $iterm connect $scan_enable
+  }
+}
+
+# loads cut in halves across their wider side until each part has at most size of them
+proc bisect {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]
+}
+
+# a buffer at the centre of each part, driving that part's pins; returns the buffers' inputs
+proc buffer_parts {loads size master level} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach part [bisect $loads $size] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part])}]
+    set index [llength $::scan_enable_tree]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_enable_${level}_$index]
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
+    [$buffer findITerm Y] connect $net
+    foreach load $part {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    [$buffer findITerm A] connect $::scan_enable
+    lappend ::scan_enable_tree $buffer
+    lappend inputs [list [$buffer findITerm A] $x $y]
+  }
+  return $inputs
+}
+
+# leaves of up to 48 pins, then levels of up to 8 buffers, until one buffer is left
+set scan_enable_tree {}
+set loads [lmap iterm $scan_enable_loads {
+  set box [$iterm getBBox]
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set loads [buffer_parts $loads 48 BUFx8_ASAP7_75t_L leaf]
+set level 1
+while {[llength $loads] > 1} {
+  set loads [buffer_parts $loads 8 BUFx12f_ASAP7_75t_L level$level]
+  incr level
+}
+foreach buffer $scan_enable_tree { $buffer setDoNotTouch 1 }
+
+if {[llength $inverted_loads]} {
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_L] scan_enable_inverter]
+  set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+  set x 0
+  set y 0
+  foreach iterm $inverted_loads {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $inverted_loads]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $inverted_loads]}]
+    $iterm disconnect
+    $iterm connect $inverted_net
+  }
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $scan_enable
+  [$inverter findITerm Y] connect $inverted_net
+}
+puts "scan enable tree: [llength $old_tree] cells taken down, [llength $scan_enable_loads] loads on\
+  [llength $scan_enable_tree] buffers in $level levels, [llength $inverted_loads] on the inverter"
+
 # port buffers
 # ports that reached the netlist after the placement stage buffered the ports, such as those
 # of the scan chains, get their buffer here. the buffers are kept, since setup repair would
@@ -232,10 +342,10 @@ detailed_placement
 save_backend_stage 8_1_tree
 
 # test control trees
-# every mode holds scan_en and test_mode still, so the timer sees no slew on their trees, yet
-# the tester switches both between modes, and test_mode now reaches the roots at the region
-# centres. their case analysis is lifted for this repair, and the modes read below replace
-# these constraints.
+# every mode holds test_mode still, and the functional constraints read here hold scan_en,
+# so the timer sees no slew on their trees, yet the tester switches both, and test_mode now
+# reaches the roots at the region centres. their case analysis is lifted for this repair,
+# and the modes read below replace these constraints.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin 10
