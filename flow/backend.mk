@@ -42,7 +42,7 @@ gds: $(BACKEND)/11_final.gds images
 
 # clock skew, insertion delay and clock slew on the final layout
 clock_report = $(LAYOUT) flow/clock_report.tcl > $(BACKEND)/clock_report.log 2>&1; status=$$?; \
-	grep -E '^(clock network|insertion|groups|slew)' $(BACKEND)/clock_report.log || tail -n 20 $(BACKEND)/clock_report.log; exit $$status
+	grep -E '^(clock network|insertion|groups|slew|scan enable)' $(BACKEND)/clock_report.log || tail -n 20 $(BACKEND)/clock_report.log; exit $$status
 clock-report: $(BACKEND)/11_final.odb
 	@$(clock_report)
 

@@ -166,5 +166,55 @@ foreach mode $modes {
   }
 }
 
+# scan enable tree
+# capture times scan_en from its port through its tree to every scan enable and memory enable,
+# within one test_clk period. the spread of its arrivals and its worst slack are reported for
+# the run records.
+set scan_enable_pins {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_enable_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set_mode capture
+foreach corner {slow fast} {
+  set scene [scene_name capture $corner]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_ports scan_en]}
+  if {![regexp {\(test_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> port_early port_late]} {
+    say "scan enable capture $corner: FAIL, no arrival at the scan_en port"
+    incr failures
+    continue
+  }
+  set low ""
+  set high ""
+  foreach pin $scan_enable_pins {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+    foreach {- early late} [regexp -all -inline {\(test_clk \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text] {
+      if {$low eq "" || $early - $port_early < $low} { set low [expr {$early - $port_early}] }
+      if {$high eq "" || $late - $port_late > $high} { set high [expr {$late - $port_late}] }
+    }
+  }
+  set slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -scenes $scene -group_path_count 1] 0]
+    lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  if {$low eq ""} {
+    say "scan enable capture $corner: FAIL, no arrival at its [llength $scan_enable_pins] enable pins"
+    incr failures
+    continue
+  }
+  say [format "scan enable capture %s: %d enable pins, tree delay %.1f to %.1f ps, worst setup slack %s ps, hold %s ps" \
+    $corner [llength $scan_enable_pins] $low $high {*}$slacks]
+}
+
 close $report
 exit [expr {$failures > 0}]
