@@ -95,9 +95,11 @@ signoff-shift: $(BACKEND)/11_final.gds
 
 # the whole sign-off, then both IR analyses at every bump placement, then the project's own
 # clock measurement, targets and scan shift simulation on the final layout; each runs whatever
-# the others gave
+# the others gave. SIGNOFF_FLAGS passes --record after a change that moves the figures, or
+# --release for a release.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	@status=0; signoff run signoff/isu.toml || status=1; \
+	@status=0; signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -j 4 ir-placements || status=1; \
 	( $(clock_report) ) || status=1; \
 	$(MAKE) --no-print-directory check-final scan-sim-final || status=1; exit $$status
