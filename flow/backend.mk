@@ -1,7 +1,8 @@
 BACKEND := build/backend
+VIEWS := build/views
 BACKEND_COMMON := flow/backend.tcl flow/common.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: cts route gds images views signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
+.PHONY: cts route gds images view-files views signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
 
 $(BACKEND)/%.inputs: FORCE
 	@mkdir -p $(BACKEND)
@@ -54,9 +55,10 @@ check-final: $(BACKEND)/11_final.odb $(BUILD)/scan_chains.txt
 scan-sim-final: $(BACKEND)/11_final.v
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$<
 
-# hand-off views: timing models at both corners, parasitics, abstract, and copies of the
-# layout stream, netlist, constraints and chain description
-VIEWS := build/views
+# hand-off views: timing models at both corners, parasitics, abstract, constraints of each mode,
+# and copies of the layout stream, netlist and chain description
+VIEW_MODES := func capture shift
+VIEW_FILES := $(addprefix $(VIEWS)/solofra_isu,.gds .lef .v .spef _slow.lib _fast.lib _chains.txt $(VIEW_MODES:%=_%.sdc))
 $(BACKEND)/views.inputs: $(BACKEND)/11_final.odb flow/views.tcl $(BACKEND_COMMON)
 $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(VIEWS)/solofra_isu.lef &: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
@@ -64,11 +66,28 @@ $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(VIEWS)/solofra_isu.lef
 $(VIEWS)/solofra_isu_fast.lib: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/fast.log,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
-views: $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu_fast.lib $(BACKEND)/11_final.gds
-	cp $(BACKEND)/11_final.gds $(VIEWS)/solofra_isu.gds
-	cp $(BACKEND)/11_final.v $(VIEWS)/solofra_isu.v
-	cp $(BUILD)/scan_chains.txt $(VIEWS)/solofra_isu_chains.txt
-	cp $(CONSTRAINTS) $(VIEWS)/
+$(VIEWS)/solofra_isu_%.sdc: $(BACKEND)/views.inputs
+	@mkdir -p $(VIEWS)
+	$(call run_logged,$(VIEWS)/sdc_$*.log,VIEW_MODE=$* $(LAYOUT) flow/views.tcl)
+$(VIEWS)/solofra_isu.gds: $(BACKEND)/11_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/solofra_isu.v: $(BACKEND)/11_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/solofra_isu_chains.txt: $(BUILD)/scan_chains.txt
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# IR reports at the worst bump placement of each analysis, from the runs of make ir-placements;
+# a missing or outdated run stops the target
+IR_REPORTS := $(VIEWS)/solofra_isu_ir_func.txt $(VIEWS)/solofra_isu_ir_shift.txt
+$(IR_REPORTS) &: $(wildcard build/signoff/isu-ir-*/report.json) $(BACKEND)/11_final.def flow/ir_report.py
+	@mkdir -p $(VIEWS)
+	python3 flow/ir_report.py signoff/isu.toml build/signoff $(VIEWS)
+
+view-files: $(VIEW_FILES)
+views: $(VIEW_FILES) $(IR_REPORTS)
 
 # routed picture for the README, reduced like the placed one
 doc/images/routed.png: $(BACKEND)/11_final.png
@@ -94,12 +113,13 @@ signoff-shift: $(BACKEND)/11_final.gds
 	signoff run signoff/isu.toml -D variant=shift --only power,ir --out build/signoff/isu-shift
 
 # the whole sign-off, then both IR analyses at every bump placement, then the project's own
-# clock measurement, targets and scan shift simulation on the final layout; each runs whatever
-# the others gave. SIGNOFF_FLAGS passes --record after a change that moves the figures, or
-# --release for a release.
+# clock measurement, targets and scan shift simulation on the final layout, then the views with
+# their IR reports; each runs whatever the others gave. SIGNOFF_FLAGS passes --record after a
+# change that moves the figures, or --release for a release.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -j 4 ir-placements || status=1; \
 	( $(clock_report) ) || status=1; \
-	$(MAKE) --no-print-directory check-final scan-sim-final || status=1; exit $$status
+	$(MAKE) --no-print-directory check-final scan-sim-final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status

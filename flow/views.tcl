@@ -1,10 +1,39 @@
 source flow/backend.tcl
 
+set views build/views
+file mkdir $views
+
+# hand-off constraints of one mode
+# the port delays count from a register's clock pin near the mean arrival, which the helper of
+# the constraints picks from the built trees, with both corners loaded so that one pin serves
+# both. the written file holds plain numbers and that pin, and names no library, so that it
+# reads at either corner.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_corners
+  read_db $backend/11_final.odb
+  set ::clock_tree_built 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_sdc constraints/$mode.sdc
+  write_sdc -digits 6 $views/solofra_isu_$mode.sdc.written
+
+  set written [open $views/solofra_isu_$mode.sdc.written]
+  set output [open $views/solofra_isu_$mode.sdc w]
+  puts $output "set_units -time ps -capacitance fF"
+  while {[gets $written line] >= 0} {
+    if {[string match "# libraries:*" $line]} continue
+    puts $output [regsub {^(set_driving_cell) -library \S+} $line {\1}]
+  }
+  close $written
+  close $output
+  file delete $views/solofra_isu_$mode.sdc.written
+  exit
+}
+
+# timing model, parasitics and abstract
 # one corner a session, since with both corners loaded the fast timing model takes the slow
 # corner's clock to output
 set corner $::env(VIEW_CORNER)
-set views build/views
-file mkdir $views
 foreach file [dict get $corner_libraries $corner] { read_liberty $file }
 read_db $backend/11_final.odb
 
