@@ -96,13 +96,15 @@ check-targets: $(BUILD)/7_placed.odb $(BUILD)/scan_chains.txt
 equivalence: $(BUILD)/6_global.v
 	$(EQUIVALENCE) $(BUILD)/6_global.v $(BUILD)/sources.txt $(BUILD)/stages $(BUILD)/equivalence
 
-# scan shift through every chain, of the placed netlist unless SCAN_NETLIST names another
+# scan shift through every chain, of the placed netlist and its chains unless SCAN_NETLIST and
+# SCAN_CHAINS name others
 SCAN_NETLIST ?= $(BUILD)/7_placed.v
-scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(BUILD)/scan_sim
 	@python3 tests/scan/cell_models.py $(SCAN_NETLIST) $(BUILD)/scan_sim/cells.v
 	@printf '%s\n' $(BUILD)/scan_sim/cells.v sim/fakeram7_128x64.v sim/fakeregfile_128x64.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(BUILD)/scan_sim/files.f
-	@$(call NETLIST_SIM,$(BUILD)/scan_sim/files.f,scan_shift_tb,+chains=$(BUILD)/scan_chains.txt) > $(BUILD)/scan_sim/scan_sim.log 2>&1; status=$$?; \
+	@$(call NETLIST_SIM,$(BUILD)/scan_sim/files.f,scan_shift_tb,+chains=$(SCAN_CHAINS)) > $(BUILD)/scan_sim/scan_sim.log 2>&1; status=$$?; \
 	grep '^scan shift\|passed, ' $(BUILD)/scan_sim/scan_sim.log || tail -n 20 $(BUILD)/scan_sim/scan_sim.log; exit $$status
 
 ci-flow: check-design early check-targets equivalence scan-sim

@@ -2,7 +2,7 @@ BACKEND := build/backend
 VIEWS := build/views
 BACKEND_COMMON := flow/backend.tcl flow/common.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: cts route gds images view-files views signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
+.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
 
 $(BACKEND)/%.inputs: FORCE
 	@mkdir -p $(BACKEND)
@@ -48,12 +48,12 @@ clock-report: $(BACKEND)/11_final.odb
 	@$(clock_report)
 
 # the floorplan, scan and cell targets on the final layout, and the scan shift simulation of
-# its netlist
+# the netlist and chain description of the views
 check-final: $(BACKEND)/11_final.odb $(BUILD)/scan_chains.txt
 	@TARGETS_LAYOUT=$(BACKEND)/11_final.odb $(LAYOUT) flow/check_targets.tcl > $(BACKEND)/check_targets.log 2>&1; status=$$?; \
 	grep '^target' $(BACKEND)/check_targets.log || tail -n 20 $(BACKEND)/check_targets.log; exit $$status
-scan-sim-final: $(BACKEND)/11_final.v
-	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$<
+scan-sim-final: $(VIEWS)/solofra_isu.v $(VIEWS)/solofra_isu_chains.txt
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(VIEWS)/solofra_isu.v SCAN_CHAINS=$(VIEWS)/solofra_isu_chains.txt
 
 # hand-off views: timing models at both corners, parasitics, abstract, constraints of each mode,
 # and copies of the layout stream, netlist and chain description
@@ -89,6 +89,48 @@ $(IR_REPORTS) &: $(wildcard build/signoff/isu-ir-*/report.json) $(BACKEND)/11_fi
 view-files: $(VIEW_FILES)
 views: $(VIEW_FILES) $(IR_REPORTS)
 
+# checks of the views, each on the files as they stand, so that every one runs whatever the
+# others gave
+VIEW_CHECKS := $(VIEWS)/check
+VIEW_TIMING = TIMING_CORNER=$(1) TIMING_DESIGN=$(2) TIMING_CONSTRAINTS=$(3) TIMING_OUTPUT=$(4).txt $(LAYOUT) flow/view_timing.tcl > $(4).log 2>&1
+
+check-lef:
+	@python3 flow/check_lef.py $(VIEWS)/solofra_isu.lef $(BACKEND)/11_final.def $(VIEWS)/solofra_isu.gds
+
+check-netlist:
+	@python3 flow/check_netlist.py $(VIEWS)/solofra_isu.v signoff/isu.toml
+
+# each hand-off constraints file against the project's, in the same session on the views'
+# netlist and parasitics
+check-sdc:
+	@mkdir -p $(VIEW_CHECKS); status=0; \
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+	  project=$(VIEW_CHECKS)/sdc_$${mode}_$${corner}_project; handoff=$(VIEW_CHECKS)/sdc_$${mode}_$${corner}_handoff; \
+	  rm -f $$project.txt $$handoff.txt; \
+	  $(call VIEW_TIMING,$$corner,netlist,constraints/$$mode.sdc,$$project) || { tail -n 20 $$project.log; status=1; }; \
+	  $(call VIEW_TIMING,$$corner,netlist,$(VIEWS)/solofra_isu_$$mode.sdc,$$handoff) || { tail -n 20 $$handoff.log; status=1; }; \
+	  if grep -E $(UNMATCHED_CONSTRAINT) $$handoff.log; then echo "sdc $$mode: FAIL, names above match nothing"; status=1; fi; \
+	  python3 flow/compare_timing.py sdc $$mode $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_$$mode.sdc || status=1; \
+	done; done; exit $$status
+
+# each timing model against the block at its ports, under the functional hand-off constraints
+# with the port delays counted from the clock ports
+check-models:
+	@mkdir -p $(VIEW_CHECKS); status=0; \
+	python3 flow/compare_timing.py shell $(VIEWS)/solofra_isu.v $(VIEWS)/solofra_isu_func.sdc $(VIEW_CHECKS) || exit 1; \
+	for corner in slow fast; do \
+	  for design in netlist model; do \
+	    result=$(VIEW_CHECKS)/model_$${corner}_$$design; rm -f $$result.txt; \
+	    $(call VIEW_TIMING,$$corner,$$design,$(VIEW_CHECKS)/boundary.sdc,$$result) || { tail -n 20 $$result.log; status=1; }; \
+	  done; \
+	  python3 flow/compare_timing.py model $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_func.sdc || status=1; \
+	done; exit $$status
+
+check-views: views
+	@failed=0; for check in check-lef check-netlist check-sdc check-models scan-sim-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; failed=1; }; \
+	done; exit $$failed
+
 # routed picture for the README, reduced like the placed one
 doc/images/routed.png: $(BACKEND)/11_final.png
 	convert $< -resize 600x400 -colors 32 $@
@@ -112,14 +154,15 @@ ir-placements: $(IR_RUNS)
 signoff-shift: $(BACKEND)/11_final.gds
 	signoff run signoff/isu.toml -D variant=shift --only power,ir --out build/signoff/isu-shift
 
-# the whole sign-off, then both IR analyses at every bump placement, then the project's own
-# clock measurement, targets and scan shift simulation on the final layout, then the views with
-# their IR reports; each runs whatever the others gave. SIGNOFF_FLAGS passes --record after a
-# change that moves the figures, or --release for a release.
+# the view files, which the sign-off's faults damage, then the whole sign-off, both IR analyses
+# at every bump placement, the project's own clock measurement and targets on the final layout,
+# and the IR reports and checks of the views with the scan shift simulation; each runs whatever
+# the others gave. SIGNOFF_FLAGS passes --record after a change that moves the figures, or
+# --release for a release.
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: gds view-files
 	@status=0; signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -j 4 ir-placements || status=1; \
 	( $(clock_report) ) || status=1; \
-	$(MAKE) --no-print-directory check-final scan-sim-final || status=1; \
-	$(MAKE) --no-print-directory views || status=1; exit $$status
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; exit $$status
