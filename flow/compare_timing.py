@@ -2,9 +2,9 @@ import re
 import sys
 from pathlib import Path
 
-# the model must meet the block's slack at every port within the error of its table
-# interpolation, and at an input also within what the driving cell gains or loses on the port
-# net, which the model gives as one lumped capacitance
+# the model must meet the block's slack at every port within 1 ps, the largest gap of table
+# interpolation seen with no driving cell (0.84 ps) rounded up, and at an input also within the
+# driving cell's delay on the port capacitance, which the model lumps at the pin
 TABLE_TOLERANCE = 1.0
 # the hand-off constraints differ from the project's only by the register that the port delays
 # count from, which both pick near the mean clock arrival

@@ -98,3 +98,32 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each reset pin also asserts its domain's synchronous reset at once, before any clock edge, and stays low for at least 16 fabric_clk cycles with both clocks running, so every register settles into reset; the release reaches the registers only through the synchronizer"
+
+# damaged hand-off views, each caught by its own check of the views
+[[fault]]
+name = "moved_abstract_pin"
+build = "python3 tests/faults/move_lef_pin.py"
+command = "python3 flow/check_lef.py build/views/solofra_isu.lef build/backend/11_final.def build/views/solofra_isu.gds"
+says = "lef: FAIL"
+needs = ["build/views/solofra_isu.lef", "build/views/solofra_isu.gds", "build/backend/11_final.def"]
+
+[[fault]]
+name = "netlist_master_swapped"
+build = "python3 tests/faults/swap_netlist_master.py"
+command = "python3 flow/check_netlist.py build/views/solofra_isu.v signoff/isu.toml"
+says = "netlist: FAIL"
+needs = ["build/views/solofra_isu.v", "build/backend/11_final.def"]
+
+[[fault]]
+name = "model_setup_arc_late"
+build = "python3 tests/faults/slow_model_arc.py"
+command = "make check-models"
+says = "model fast: FAIL"
+needs = ["build/views/solofra_isu.v", "build/views/solofra_isu.spef", "build/views/solofra_isu_slow.lib", "build/views/solofra_isu_fast.lib", "build/views/solofra_isu_func.sdc"]
+
+[[fault]]
+name = "handoff_input_delay_changed"
+build = "python3 tests/faults/shift_sdc_delay.py"
+command = "make check-sdc VIEW_MODES=capture"
+says = "sdc capture slow: FAIL"
+needs = ["build/views/solofra_isu.v", "build/views/solofra_isu.spef", "build/views/solofra_isu_capture.sdc"]
