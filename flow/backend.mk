@@ -80,9 +80,9 @@ $(VIEWS)/solofra_isu_chains.txt: $(BUILD)/scan_chains.txt
 	cp $< $@
 
 # IR reports at the worst bump placement of each analysis, from the runs of make ir-placements;
-# a missing or outdated run stops the target
+# they are written every time, so that a missing or outdated run always stops the target
 IR_REPORTS := $(VIEWS)/solofra_isu_ir_func.txt $(VIEWS)/solofra_isu_ir_shift.txt
-$(IR_REPORTS) &: $(wildcard build/signoff/isu-ir-*/report.json) $(BACKEND)/11_final.def flow/ir_report.py
+$(IR_REPORTS) &: FORCE
 	@mkdir -p $(VIEWS)
 	python3 flow/ir_report.py signoff/isu.toml build/signoff $(VIEWS)
 
