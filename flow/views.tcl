@@ -21,7 +21,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set output [open $views/solofra_isu_$mode.sdc w]
   puts $output "set_units -time ps -capacitance fF"
   while {[gets $written line] >= 0} {
-    if {[string match "# libraries:*" $line]} continue
+    if {[string match "# libraries:*" $line] || [string match "# generated-by*" $line]} continue
     puts $output [regsub {^(set_driving_cell) -library \S+} $line {\1}]
   }
   close $written
