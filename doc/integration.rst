@@ -2,281 +2,419 @@ Solofra-ISU integration notes
 =============================
 
 Solofra-ISU is the warp issue unit of a shader core, delivered as a hard
-block. A shader core holds four copies and the chip 384. Each copy is a flat
-block with a core of about 173 by 115 µm, pins on all four edges, one supply,
-and a power mesh on M8 and M9 that the chip's bumps land on. Its ports,
-payloads and registers are given in the interface specification, and its
-architecture, sizes and margins in the specification.
+block. A shader core holds four copies and the chip 384. This manual covers
+release 1.0 of the block (top module ``solofra_isu``), a flat ASAP7 layout of
+171.72 by 114.48 µm with pins on all four edges, one supply, and a power mesh
+on M8 and M9 that the chip's bumps land on. Its ports, payloads and registers
+are defined in the interface specification, and its architecture, sizes and
+margins in the specification.
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 24 46
-
-   * - Port
-     - Frequency
-     - Used in
-     - Notes
-   * - ``core_clk``
-     - 900 MHz
-     - functional mode
-     - asynchronous to ``fabric_clk``
-   * - ``fabric_clk``
-     - 400 MHz
-     - functional mode
-     - asynchronous to ``core_clk``, clocks the AHB slave
-   * - ``test_clk``
-     - 400 MHz
-     - capture and shift
-     - clocks all registers through the four stagger groups while
-       ``test_mode`` is high
-
-The block crosses between the core and fabric clocks only through internal
-synchronizers, so the two clocks need no relation. The block's timing
-assumes the setup and hold uncertainty given in the specification, section
-Clocks and modes, and the jitter of the clocks delivered to the block must fit
-within it.
-
-The port budgets count from the mean arrival of each clock at the block's
-registers, which the timing model gives. The shader core's clock tree must
-deliver the same edge to the registers on the other side of each interface
-at that time. The block forwards no clock.
-
-Resets
-------
-
-Both resets are asynchronous and active low, and each may be asserted alone
-at any time while the other domain goes on. Their release is synchronized
-inside the block. Both clocks must run for the whole minimum length, because
-the registers take a synchronous reset. A reset shorter than its minimum
-leaves the block in an undefined state.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 32 32
-
-   * - Reset
-     - Minimum length
-     - Reset with it in the shader core
-     - Block during the reset
-   * - ``core_rst_n``
-     - 16 ``fabric_clk`` cycles (40 ns), with ``core_clk`` and ``fabric_clk``
-       running
-     - decode, the operand collectors, the lanes and the scalar pipe
-     - ``dec_ready``, ``wb_ready`` and ``sp_result_ready`` low,
-       ``vec_valid`` and ``sp_issue_valid`` low, an AHB access to a core
-       register answered with ERROR
-   * - ``fabric_rst_n``
-     - 16 ``fabric_clk`` cycles (40 ns), with ``core_clk`` and ``fabric_clk``
-       running
-     - the bus masters that can address the block
-     - ``ahb_hreadyout`` high with OKAY from the assertion on, before any
-       clock edge
-
-A core reset discards all work in flight in the block's core domain. The units
-that the table names must discard theirs with it, so that no result of an
-instruction dispatched before the reset reaches the block after it.
-
-At power-up both resets are held for at least their minimum length once both
-clocks run. Scan leaves the registers in an arbitrary state, so the block
-returns from test to functional mode through a reset of both domains.
-
-Scan
-----
-
-The block has full scan in 16 chains, four in each of four stagger groups.
-``scan_in[4g+3:4g]`` and ``scan_out[4g+3:4g]`` serve the four chains of group
-g. Each group shifts at 100 MHz, one ``test_clk`` cycle in four, with its
-edges 2.5 ns after those of the group before. The lengths, the group and the
-register order of each chain are in the chain description.
-
-The tester runs a test as follows.
-
-#. Raise ``test_mode`` and keep it high for the whole test. The block then
-   takes all register clocks from ``test_clk``.
-#. Run ``test_clk`` and drive ``scan_sync`` high for one cycle. The counter
-   is cleared on the edge at which ``scan_sync`` is high, the cycle that
-   follows is phase 0, and the phase then counts 0, 1, 2, 3 and wraps.
-#. Change ``scan_in`` and ``scan_en`` only in phase 3. Group g shifts on the
-   edge that ends phase g, so a value applied in phase 3 is taken by group 3
-   at the end of that phase and by groups 0, 1 and 2 at the ends of the three
-   phases that follow.
-#. Sample ``scan_out`` of group g in phase g+1, modulo 4.
-#. For a capture, drop ``scan_en`` in phase 3. All four groups capture on the
-   edge that ends the following phase 0. Raise ``scan_en`` again in a later
-   phase 3.
-
-A change of ``scan_en`` in phase 3 takes effect on the edge that ends that
-phase. Group 3 therefore shifts at the end of the phase 3 in which
-``scan_en`` rises and not at the end of the phase 3 in which it falls, and
-each group receives the same number of shift edges between two captures.
-
-While ``test_mode`` is low, ``scan_en`` must be held low, and ``scan_out`` is
-zero.
-In capture and shift the reset ports bypass the synchronizers and act on their
-domains directly, as inputs timed on ``test_clk`` under the tester's control.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 48 40
-
-   * - Edge
-     - Interfaces
-     - Partner
-   * - north
-     - decode
-     - decode unit
-   * - south
-     - writeback, vector dispatch
-     - lanes and operand collectors
-   * - east
-     - scalar issue and scalar result
-     - scalar pipe
-   * - west
-     - AHB-Lite slave, clocks, resets, test
-     - fabric, clock and reset generation, test access
-
-The writeback bus runs in lane order with lane 0 at the west end of the south
-edge. The LEF view gives the layer and position of each pin. The block routes
-signals on M1 to M7 and power on M8 and M9, so no signal of the shader core
-can cross it. The budget of each interface is given in the specification,
-section Port budgets.
-
-Power and bumps
----------------
-
-The block has one supply, VDD and VSS, shared by its cells and macros, with no
-power domains. The bumps have a 50 µm pitch with VDD and VSS alternating in
-both directions. Each bump must land on a pad of at least 16 by 16 µm in the
-chip's pad layer above the block, joined by vias to the block's M9 straps of
-the bump's own rail under the pad. The block's M8 and M9 mesh repeats every
-6 µm, with VDD and VSS straps 2 µm wide and 1 µm apart, so a 16 µm pad covers
-at least two M9 straps of each rail at any offset. The limit of 3% static drop
-per rail at 1.25 times each workload's power covers the path from the pads to
-the cells. The package, the bumps and the pads themselves are outside it.
-Each copy is analysed with only the bumps over its core, and each pad is
-modelled as five feed points, 3.5 µm apart, on every M9 strap of its rail
-under it.
-
-A copy may lie at any offset against the bump grid. The offset is given by
-dx, the distance from the west core edge to the first bump column over the
-core, and dy, the distance from the south core edge to the first bump row,
-each between 0 and 50 µm. The core edges are those of the cell rows, 167.6 by
-110.2 µm. A bump centred on a core edge counts as outside. The bump count
-depends on the offset as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - dx (µm)
-     - dy (µm)
-     - Columns x rows
-     - Bumps
-     - VDD bumps
-   * - under 17.6
-     - under 10.2
-     - 4 x 3
-     - 12
-     - 6
-   * - under 17.6
-     - 10.2 to 50
-     - 4 x 2
-     - 8
-     - 4
-   * - 17.6 to 50
-     - under 10.2
-     - 3 x 3
-     - 9
-     - 4 or 5
-   * - 17.6 to 50
-     - 10.2 to 50
-     - 3 x 2
-     - 6
-     - 3
-
-The IR analyses cover the worst row of this table at both ends of its range
-in each direction and in both polarities, in these placements.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 14 30 28
-
-   * - Placement
-     - dx (µm)
-     - dy (µm)
-     - Edges 50 µm from the nearest bumps
-     - Bump at (dx, dy)
-   * - 1, 2
-     - 17.6
-     - 10.2
-     - east, north
-     - VDD, VSS
-   * - 3, 4
-     - 17.6
-     - 50
-     - east, south
-     - VDD, VSS
-   * - 5, 6
-     - 50
-     - 10.2
-     - west, north
-     - VDD, VSS
-   * - 7, 8
-     - 50
-     - 50
-     - west, south
-     - VDD, VSS
-
-Both analyses meet the limit at every placement (run r05). The largest
-functional drop is 2.31% on VDD at placement 5, and the largest shift drop
-0.42%, against 2.4% at the simulated power. The functional figures count the
-memories at the power of their placeholder views plus the specification's
-1.6 mW each, so they overstate the memories' share.
+The figures in this manual come from run r05, the whole sign-off of the
+layout built from commit da5e0f1.
 
 Hand-off views
 --------------
 
-The hand-off comes from one clean build of the project. ``make views`` writes
-the views below into ``build/views``, and the IR reports come from ``make
-ir-placements``.
+``make views`` writes the views of the final layout into one folder,
+``build/views``, and ``make check-views`` checks them. ``make signoff`` runs
+both after the sign-off and the IR analyses, so the views of a release come
+from the build that was signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 16 42 42
 
    * - View
      - Content
+     - Check
    * - GDS
-     - layout of the block
+     - layout with the kit's cells, the memories as empty cells
+     - the stream that the sign-off judged with the kit's DRC and LVS decks
+       and compared with the routed database
    * - LEF
-     - abstract with pins, supply pins and routing obstructions
+     - abstract with the cell size, each signal pin, the VDD and VSS pins
+       on the M9 straps, and obstructions on M1 to M9
+     - compared with the final DEF and GDS in cell size, in the name,
+       direction, layer and box of each pin, in the supply pins and in the
+       obstructions
    * - Liberty
-     - timing model at SS and FF in functional mode, each written in a
-       session of its own and without the constraints' driving cell, so the
-       shader core's own drivers are not counted twice; it leaves out the
-       exceptions that name an end point, such as the crossing bounds, and
-       can be tighter than the block there
+     - timing models at SS and FF in functional mode, each written in a
+       separate session and without the driving cell of the port budgets
+     - read back into the timer and compared at each port with the block's
+       timing at that corner (see Timing model tolerance)
    * - netlist
      - final netlist with the scan chains stitched
+     - equal in instances, masters and connections to the final DEF that the
+       sign-off judged
    * - SPEF
-     - extracted parasitics; the kit's extraction rules have one corner,
-       so one file serves SS and FF
+     - parasitics of the final layout, one file for both corners
+     - read with the netlist by the SDC check
    * - SDC
-     - constraints of each mode; they take the port budgets from the mean
-       clock arrival through the sign-off tool's SDC helper
+     - constraints of the ``func``, ``capture`` and ``shift`` modes with the
+       port delays written as numbers
+     - read back with the netlist and SPEF, each gives the same worst setup
+       and hold slack as the project's constraints in its mode at each corner
    * - chain description
-     - group, ports, length and register order of each chain, and the
-       inversion of each register against the bit shifted in at ``scan_in``
-       (the kit's scan flop has only an inverted output, so each register
-       holds the inverse of the one before it)
+     - group, ports and length of each chain, and its cells in order from
+       ``scan_in`` to ``scan_out`` with the inversion of each
+     - read by the scan shift simulation of all chains on the final netlist
    * - IR reports
-     - functional and shift analyses at each of the eight placements
+     - functional analysis at placement 5 and shift analysis at placement 6,
+       the worst of each, with a table of all eight placements
+     - written by the sign-off's IR runs, and ``make views`` fails without
+       them
 
-Paths through the SRAM macros rest on typical-only timing views derated by
-10%, so the timing model's figures on those paths are estimates.
+The views leave out the following.
+
+* The timing models leave out the exceptions that name an end point, which
+  are the bounds of the crossings between ``core_clk`` and ``fabric_clk``. A
+  port path under such a bound is timed in the model as an ordinary path, so
+  the model can be tighter than the block there.
+* The timing models cover functional mode only. Capture and shift are timed
+  from the netlist, SPEF and SDC.
+* The memories have typical timing views only, derated by 10% in the
+  constraints, and placeholder layouts. Timing, power and IR figures that rest
+  on them are estimates, and the chip must merge the real memory layouts
+  into their empty cells in the GDS.
+* The kit has one set of extraction rules, so one SPEF serves SS and FF.
+* The obstructions of the LEF follow the block's shapes and leave free
+  tracks between them on M2 to M7. The chip must keep its routing off the
+  block on M1 to M7, because the block's timing counts no wire above it.
+
+Timing model tolerance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model check reads a model into a separate timer session with the
+functional constraints, which set the driving cell and the load of the port
+budgets. At each port it compares the setup and hold constraints of each
+input and the clock-to-output delay of each output with the block's
+timing at the same corner. The two differ for two reasons.
+
+* Table interpolation. Each arc is a table over the input slew (0 to 319 ps)
+  and the output load (0.87 to 92 fF), and the model interpolates linearly
+  between index points where the block's timing computes the delay at the
+  actual slew and load. The driving cell's slew and the 5 fF load lie near the
+  low end of each table, where the index points are close together.
+* Input load. The model gives each input a lumped pin capacitance, where the
+  block's timing loads the driving cell with the resistance and capacitance
+  of the net behind the port, so the driving cell's delay and slew differ.
+
+The tolerance is the sum of both at the worst port, and the check allows
+|model tolerance| at each port. No input arc contains the delay of a driver,
+so the chip's timing adds the delay of its driver once.
+
+.. |model tolerance| replace:: (the figure from the check)
+
+Clocks
+------
+
+The block takes three clocks at its west edge and forwards none. The core and
+fabric clocks are asynchronous to each other and cross only through the
+block's synchronizers. The jitter of each clock at the block must fit within
+the uncertainty given in the specification, section Clocks and modes.
+
+``core_clk`` feeds four clock roots, one at the centre of each stagger group
+(``u_clock_test.u_core_root_0`` to ``u_core_root_3``), and ``fabric_clk``
+feeds one root in group 0 (``u_clock_test.u_fabric_root``). Each root is a
+clock mux that passes the group's test clock while ``test_mode`` is high.
+``test_clk`` clocks the stagger phase counter, and the four stagger gates
+derive the group clocks of capture and shift from it. The project's clock
+report measured these insertion delays from the port to the register clock
+pins on the final layout of run r05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 26 26
+
+   * - Clock
+     - Modes
+     - Registers
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - ``core_clk``
+     - func
+     - 10,563
+     - 281.7 to 320.4, mean 294.4
+     - 168.0 to 195.4, mean 176.9
+   * - ``fabric_clk``
+     - func
+     - 86
+     - 92.6 to 100.0, mean 98.9
+     - 55.5 to 61.2, mean 59.7
+   * - ``test_clk``
+     - all
+     - 2 (phase counter)
+     - 330.0
+     - 191.9
+   * - ``group_clk0`` to ``group_clk3``
+     - capture, shift
+     - 2,658 to 2,671 each
+     - 318.9 to 382.9, group means 349.2 to 361.7
+     - 185.5 to 228.4, group means 208.3 to 214.3
+
+The timing models hold these delays in their arcs, which count from the clock
+ports. The shader core's tree must therefore reach the block's clock port
+earlier than the partner registers by about the mean insertion delay.
+
+Port timing
+-----------
+
+A port budget is the part of the cycle that the shader core takes outside the
+block, on inputs and outputs alike. The budgets, which the table repeats from
+the specification, section Port budgets, count from the mean clock arrival at
+the block's port registers. In run r05 that arrival was 292.8 ps at SS and
+176.7 ps at FF for ``core_clk``, 98.3 and 59.4 ps for ``fabric_clk``, and
+328.8 and 191.4 ps for ``test_clk`` at the phase counter. In functional mode
+every port register lay within 25.6 ps of the mean of its clock.
+
+The block's timing assumes that a ``BUFx4_ASAP7_75t_L`` of the kit drives
+each input and that each output drives 5 fF. Hold is checked with no delay
+outside the block, so the hold slack is what is left for the chip's clock skew
+against the mean arrival, beyond the chip's clock-to-output and wire delay. The
+table gives the worst slack in run r05 of the paths that start at the inputs
+and of those that end at the outputs of each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 25 25
+
+   * - Interface
+     - Clock
+     - Budget (ps)
+     - Setup slack at SS, in and out (ps)
+     - Hold slack at FF, in and out (ps)
+   * - decode
+     - ``core_clk``
+     - 400
+     - 78.7, 514.1
+     - 45.4, 50.5
+   * - writeback
+     - ``core_clk``
+     - 580
+     - 84.1, 321.7
+     - 40.9, 70.5
+   * - vector dispatch
+     - ``core_clk``
+     - 560
+     - 85.8, 320.0
+     - 55.1, 37.6
+   * - scalar pipe
+     - ``core_clk``
+     - 420
+     - 96.1, 334.5
+     - 51.1, 36.9
+   * - control (AHB)
+     - ``fabric_clk``
+     - 1,100
+     - 998.9, 1,122.0
+     - 23.7, 44.4
+   * - every port in capture and shift
+     - ``test_clk``
+     - 1,000
+     - 327.8, 129.8
+     - 5.7, 39.9
+
+The pin edges and layers are given in the specification, sections Floorplan
+and Pins per edge, and the LEF gives the position of each pin. The writeback
+bus runs in lane order with lane 0 at the west end of the south edge.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each asserts its domain before
+any clock edge and releases it through a two-stage synchronizer. The effect of
+each reset, its minimum length and the state it leaves are given in the
+interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Reset
+     - Reset with it in the shader core
+     - Timing in functional mode (run r05)
+   * - ``core_rst_n``
+     - decode, the operand collectors, the lanes and the scalar pipe
+     - assertion reaches all core registers within one ``core_clk`` period,
+       recovery slack 727 ps at SS
+   * - ``fabric_rst_n``
+     - the bus masters that can address the block
+     - assertion reaches all fabric registers within one ``fabric_clk``
+       period, recovery slack 2,316 ps at SS
+
+At power-up both resets are held for at least their minimum length, with
+both clocks running. In capture and shift both reset pins bypass their
+synchronizers and are timed like any other input on ``test_clk``.
+
+Power and bumps
+---------------
+
+The block has one supply, VDD and VSS, shared by its cells and memories, with
+no power domains. The power of each workload in run r05, at the typical
+corner with the activity of its testbench run, is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 16 18 18
+
+   * - Workload
+     - Testbench run
+     - Power (mW)
+     - Memories (mW)
+     - Leakage (mW)
+   * - functional peak
+     - ``test=workload``
+     - 53.2
+     - 39.9
+     - 1.25
+   * - scan shift
+     - ``test=shift``, 200 shifts after the chains are full
+     - 10.3
+     - 4.75
+     - 1.25
+
+The memories count at the power of the kit's placeholder views plus the
+specification's figure per memory, which alone gives 14.4 mW in the functional
+workload, so their share is overstated. The activity comes from simulations
+without cell delays, so glitch power is not counted.
+
+The bumps have a 50 µm pitch, with VDD and VSS alternating in both directions.
+Each bump must land on a pad of at least 16 by 16 µm in the chip's pad layer,
+joined by vias to the block's M9 straps of the bump's rail under it. The M8 and
+M9 mesh repeats at a 6 µm pitch with straps 2 µm wide and 1 µm apart, so such a
+pad covers at least two M9 straps of each rail at any offset. The limit of 3%
+static drop per rail at 1.25 times each workload's power, or 2.4% at the power
+above, covers the path from the pads to the cells. The drop in the package, the
+bumps and the pads adds to it and must be budgeted by the chip. Each pad is
+modelled as five feed points, 3.5 µm apart, on each M9 strap of its rail under
+it, and each copy is analysed with only the bumps over its core.
+
+A copy may lie at any offset against the bump grid. The offset is given by
+dx, the distance from the west core edge to the first bump column over the
+core, and dy, from the south core edge to the first bump row, each between 0
+and 50 µm. The core edges are those of the cell rows, 167.6 by 110.2 µm, and
+a bump centred on a core edge counts as outside. Where dx is at least 17.6 µm
+and dy at least 10.2 µm, only three columns and two rows of bumps lie over
+the core, three of them VDD, which is the worst case. Smaller offsets give 8,
+9 or 12 bumps. The IR analyses cover the worst case at both ends of its range
+in each direction and in both polarities, in eight placements. Both workloads
+met the limit at all of them in run r05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 9 12 21 19 19
+
+   * - Placement
+     - dx (µm)
+     - dy (µm)
+     - Bump at (dx, dy)
+     - Edges 50 µm from the nearest bumps
+     - Functional drop, VDD and VSS (%)
+     - Shift drop, VDD and VSS (%)
+   * - 1
+     - 17.6
+     - 10.2
+     - VDD
+     - east, north
+     - 2.13, 1.51
+     - 0.39, 0.30
+   * - 2
+     - 17.6
+     - 10.2
+     - VSS
+     - east, north
+     - 1.37, 2.15
+     - 0.28, 0.40
+   * - 3
+     - 17.6
+     - 50
+     - VDD
+     - east, south
+     - 1.43, 2.00
+     - 0.28, 0.42
+   * - 4
+     - 17.6
+     - 50
+     - VSS
+     - east, south
+     - 1.98, 1.47
+     - 0.42, 0.29
+   * - 5
+     - 50
+     - 10.2
+     - VDD
+     - west, north
+     - 2.31, 1.42
+     - 0.41, 0.28
+   * - 6
+     - 50
+     - 10.2
+     - VSS
+     - west, north
+     - 1.59, 2.28
+     - 0.29, 0.42
+   * - 7
+     - 50
+     - 50
+     - VDD
+     - west, south
+     - 1.62, 1.93
+     - 0.30, 0.37
+   * - 8
+     - 50
+     - 50
+     - VSS
+     - west, south
+     - 1.99, 1.45
+     - 0.38, 0.28
+
+The largest functional drop lies at affine register file bank 3
+(``u_operand.g_bank[3]``). The static shift analysis averages the staggered
+edges over the window, so the peak current of one group's edge is not judged.
+
+Scan
+----
+
+The block has full scan in 16 chains, four in each stagger group, and
+``scan_in[4g+3:4g]`` and ``scan_out[4g+3:4g]`` serve the chains of group g.
+In run r05 each chain holds 664 or 665 cells, and one lockup latch in group 0
+joins the fabric tree to a core tree. The kit's scan flop has only an inverted
+output, so each cell holds the inverse of the one before it, as the chain
+description records.
+
+The phases of the stagger counter, and the phases in which each group shifts
+and captures and the tester may change inputs and sample outputs, are defined
+in the interface specification, section Scan phase. A test runs as follows.
+
+#. With both resets asserted, raise ``test_mode`` and keep it high.
+#. Drive ``scan_sync`` high for one ``test_clk`` cycle. The counter is cleared
+   at that edge and the next cycle is phase 0, so all copies of the block
+   take the same phase.
+#. Shift with ``scan_en`` high. A load takes one shift of each group per cell
+   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r05.
+#. Capture by dropping ``scan_en`` in phase 3, and raise it again in a later
+   phase 3.
+#. Return to functional mode through a reset of both domains, because a shift
+   or a capture replaces the content of all registers.
+
+Every port has a budget of 1.0 ns on ``test_clk`` in capture and shift, and
+the test ports have it in functional mode too. ``scan_en`` is held constant in
+functional mode and in shift. In capture it is timed with the 1.0 ns budget
+from any ``test_clk`` edge to the next edge of a group clock, one ``test_clk``
+period later, which covers a change in phase 3. This constraint came after
+run r05, whose capture mode held ``scan_en`` constant, so r05 gives no figure
+for it.
+
+Release status
+--------------
+
+Run r05 gave SIGNOFF PASS, with 28 checks passed and six with nothing to
+judge. Both IR analyses passed at all eight placements, and the project's
+clock report, target check and scan shift simulation of all 16 chains passed
+on the same layout. Not run on r05, and left for the release build, are the
+checks of the hand-off views, a ``make signoff`` from a clean checkout, and
+the timing of ``scan_en`` in capture.
+
+Two margins are thin. Hold at FF is +2.6 ps inside the block, and the
+functional drop at placement 5 is 2.31% against 2.4%. The chip's flat timing,
+with its clock tree and extraction, must confirm the hold margin.
