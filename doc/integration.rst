@@ -68,8 +68,8 @@ The views leave out the following.
 
 * The timing models leave out the exceptions that name an end point, which
   are the bounds of the crossings between ``core_clk`` and ``fabric_clk``. A
-  port path under such a bound is timed in the model as an ordinary path, so
-  the model can be tighter than the block there.
+  port path under such a bound is timed in the model as an ordinary path
+  (see Timing model tolerance).
 * The timing models cover functional mode only. Capture and shift are timed
   from the netlist, SPEF and SDC.
 * The memories have typical timing views only, derated by 10% in the
@@ -80,30 +80,36 @@ The views leave out the following.
 * The obstructions of the LEF follow the block's shapes and leave free
   tracks between them on M2 to M7. The chip must keep its routing off the
   block on M1 to M7, because the block's timing counts no wire above it.
+* The hand-off SDC carries no comments, so the reasons for its exceptions
+  stand only in the project's constraints, which give one for each.
+* The netlist leaves out the physical cells (taps and fillers) and the
+  supply connections, which the DEF and GDS hold.
 
 Timing model tolerance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The model check reads a model into a separate timer session with the
-functional constraints, which set the driving cell and the load of the port
-budgets. At each port it compares the setup and hold constraints of each
-input and the clock-to-output delay of each output with the block's
-timing at the same corner. The two differ for two reasons.
+The model check places each model in a shell netlist with the block's ports
+and times it under the functional hand-off constraints, with the port delays
+counted from the clock ports. The same constraints time the final netlist
+with its SPEF. At every data port the worst setup and hold slack of the two
+must agree within the tolerance of that port.
 
-* Table interpolation. Each arc is a table over the input slew (0 to 319 ps)
-  and the output load (0.87 to 92 fF), and the model interpolates linearly
-  between index points where the block's timing computes the delay at the
-  actual slew and load. The driving cell's slew and the 5 fF load lie near the
-  low end of each table, where the index points are close together.
-* Input load. The model gives each input a lumped pin capacitance, where the
-  block's timing loads the driving cell with the resistance and capacitance
-  of the net behind the port, so the driving cell's delay and slew differ.
+The model gives each input a lumped pin capacitance, where the netlist loads
+the budget's driving cell with the resistance and capacitance of the net
+behind the port. The difference in the driver's delay is bounded by the
+driver's delay per fF times the port's capacitance in the model, and the
+check measures that slope by a step of 10 fF on one port (1.59 ps/fF at SS and
+0.76 ps/fF at FF). Table interpolation adds a smaller part, which the check
+bounds by 1 ps. That figure is not derived: it is the largest gap seen with
+no driving cell (0.84 ps), rounded up. The tolerance at a port is therefore
+1 ps plus the slope times the port's capacitance.
 
-The tolerance is the sum of both at the worst port, and the check allows
-|model tolerance| at each port. No input arc contains the delay of a driver,
-so the chip's timing adds the delay of its driver once.
-
-.. |model tolerance| replace:: (the figure from the check)
+The clock ports and the 18 ports whose paths are bounded by
+``set_max_delay -ignore_clock_latency`` (``core_rst_n``, ``fabric_rst_n`` and
+``scan_in``) are left out of the comparison and listed with their gaps by the
+check. The model times them as ordinary paths with the clock latency, so it
+is optimistic there (by up to 281 ps at SS on ``scan_in``) and the chip must
+take their bounds from the interface specification.
 
 Clocks
 ------
