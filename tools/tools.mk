@@ -10,6 +10,10 @@ SIMULATION = poppy sim
 # equivalence of a netlist with the sources: netlist, file of sources, stages of synthesis, work folder
 EQUIVALENCE = python3 tools/equivalence.py
 
+# equivalence of a later netlist of the layout with an earlier one: earlier netlist, later netlist,
+# work folder
+EQUIVALENCE_NETLISTS = python3 tools/equivalence.py --netlists
+
 # Each command writes its log beside its results and shows the end of the log when it fails.
 # run_logged LOG, COMMAND
 run_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
