@@ -92,9 +92,14 @@ check-targets: $(BUILD)/7_placed.odb $(BUILD)/scan_chains.txt
 	@$(LAYOUT) flow/check_targets.tcl > $(BUILD)/check_targets.log 2>&1; status=$$?; \
 	grep '^target' $(BUILD)/check_targets.log || tail -n 20 $(BUILD)/check_targets.log; exit $$status
 
-# the netlist of global placement, the last one before the clock gates are cloned by region
-equivalence: $(BUILD)/6_global.v
-	$(EQUIVALENCE) $(BUILD)/6_global.v $(BUILD)/sources.txt $(BUILD)/stages $(BUILD)/equivalence
+# the sources against the netlist of global placement, and that netlist against the placed one,
+# which adds the clock gate copies, the chains and the lockup latch. both proofs run, and each
+# must pass.
+equivalence: $(BUILD)/6_global.v $(BUILD)/7_placed.v
+	@status=0; \
+	$(EQUIVALENCE) $(BUILD)/6_global.v $(BUILD)/sources.txt $(BUILD)/stages $(BUILD)/equivalence || status=1; \
+	$(EQUIVALENCE_NETLISTS) $(BUILD)/6_global.v $(BUILD)/7_placed.v $(BUILD)/equivalence_placed || status=1; \
+	exit $$status
 
 # scan shift through every chain, of the placed netlist and its chains unless SCAN_NETLIST and
 # SCAN_CHAINS name others
