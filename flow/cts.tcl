@@ -87,7 +87,8 @@ proc bisect {loads size} {
   concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]
 }
 
-# a buffer at the centre of each part, driving that part's pins; returns the buffers' inputs
+# a buffer at the centre of each part, driving that part's pins; returns the buffers' inputs.
+# a buffer and its net take different names, since a netlist keeps both in one name space.
 proc buffer_parts {loads size master level} {
   set block [ord::get_db_block]
   set inputs {}
@@ -95,7 +96,7 @@ proc buffer_parts {loads size master level} {
     set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part])}]
     set index [llength $::scan_enable_tree]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_enable_${level}_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_enable_buffer_${level}_$index]
     $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block scan_enable_${level}_$index]
