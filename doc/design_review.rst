@@ -188,3 +188,32 @@ Second review
        running, and the fabric side withdraws its request when it sees the
        core in reset.
      - ``test=reset_length``
+
+After run r05
+-------------
+
+A reading of the constraints and flow of run r05 found one more fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All three modes held ``scan_en`` by case analysis, so no mode timed
+       its tree of about 10,800 scan enable pins. The tester drops
+       ``scan_en`` in phase 3, the far end of the tree settles after the
+       next group edge, and part of that group captures its scan input, so
+       every pattern fails on the tester while every mode passes sign-off.
+       Freed on the r05 layout, the path missed by 555 ps at SS.
+     - high
+     - Capture leaves ``scan_en`` free, so the timer checks a change from
+       every ``test_clk`` edge to the next group edge, one ``test_clk``
+       period, with the 1.0 ns input budget. The clock-tree stage builds the
+       tree as four balanced buffer levels.
+     - capture timing at SS and FF, the clock report's scan enable lines
+       (run r06), and the phase assertion of ``test=shift``
