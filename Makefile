@@ -6,7 +6,7 @@ PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model reset-check check-design check-targets early equivalence scan-sim FORCE
+.PHONY: all synth floorplan place report picture ci ci-sources ci-flow docs model reset-check check-design check-targets early equivalence scan-sim mutant-proofs FORCE
 all: report picture
 
 # content stamps
@@ -128,6 +128,10 @@ reset-check:
 # reference model self-test
 model:
 	python3 model/test_model.py
+
+# sequential equivalence of the sources with the mutants that no port sequence can tell apart
+mutant-proofs:
+	python3 tests/proofs/prove.py build/proofs
 
 ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
