@@ -137,7 +137,7 @@ ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim ci-sources
+CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs ci-sources
 
 ci:
 	@passed=0; failed=0; \
