@@ -154,15 +154,17 @@ ir-placements: $(IR_RUNS)
 signoff-shift: $(BACKEND)/11_final.gds
 	signoff run signoff/isu.toml -D variant=shift --only power,ir --out build/signoff/isu-shift
 
-# the view files, which the sign-off's faults damage, then the whole sign-off, both IR analyses
-# at every bump placement, the project's own clock measurement and targets on the final layout,
-# and the IR reports and checks of the views with the scan shift simulation; each runs whatever
-# the others gave. SIGNOFF_FLAGS passes --record after a change that moves the figures, or
-# --release for a release.
+# the view files, which the sign-off's faults damage, then the whole sign-off with both IR
+# analyses at every bump placement beside it, the project's own clock measurement and targets on
+# the final layout, and the IR reports and checks of the views with the scan shift simulation;
+# each runs whatever the others gave. SIGNOFF_FLAGS passes --record after a change that moves the
+# figures, or --release for a release.
 SIGNOFF_FLAGS ?=
 signoff: gds view-files
-	@status=0; signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -j 4 ir-placements || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory -k -j 3 ir-placements > build/signoff/ir-placements.log 2>&1 & placements=$$!; \
+	signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$placements || status=1; cat build/signoff/ir-placements.log; \
 	( $(clock_report) ) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; exit $$status
