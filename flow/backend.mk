@@ -58,7 +58,8 @@ scan-sim-final: $(VIEWS)/solofra_isu.v $(VIEWS)/solofra_isu_chains.txt
 # hand-off views: timing models at both corners, parasitics, abstract, constraints of each mode,
 # and copies of the layout stream, netlist and chain description
 VIEW_MODES := func capture shift
-VIEW_FILES := $(addprefix $(VIEWS)/solofra_isu,.gds .lef .v .spef _slow.lib _fast.lib _chains.txt $(VIEW_MODES:%=_%.sdc))
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/solofra_isu_$(mode)_$(corner).sdc))
+VIEW_FILES := $(addprefix $(VIEWS)/solofra_isu,.gds .lef .v .spef _slow.lib _fast.lib _chains.txt) $(VIEW_SDC)
 $(BACKEND)/views.inputs: $(BACKEND)/11_final.odb flow/views.tcl $(BACKEND_COMMON)
 $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(VIEWS)/solofra_isu.lef &: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
@@ -66,9 +67,9 @@ $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(VIEWS)/solofra_isu.lef
 $(VIEWS)/solofra_isu_fast.lib: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/fast.log,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
-$(VIEWS)/solofra_isu_%.sdc: $(BACKEND)/views.inputs
+$(VIEW_SDC): $(VIEWS)/solofra_isu_%.sdc: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
-	$(call run_logged,$(VIEWS)/sdc_$*.log,VIEW_MODE=$* $(LAYOUT) flow/views.tcl)
+	$(call run_logged,$(VIEWS)/sdc_$*.log,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT) flow/views.tcl)
 $(VIEWS)/solofra_isu.gds: $(BACKEND)/11_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -108,22 +109,22 @@ check-sdc:
 	  project=$(VIEW_CHECKS)/sdc_$${mode}_$${corner}_project; handoff=$(VIEW_CHECKS)/sdc_$${mode}_$${corner}_handoff; \
 	  rm -f $$project.txt $$handoff.txt; \
 	  $(call VIEW_TIMING,$$corner,netlist,constraints/$$mode.sdc,$$project) || { tail -n 20 $$project.log; status=1; }; \
-	  $(call VIEW_TIMING,$$corner,netlist,$(VIEWS)/solofra_isu_$$mode.sdc,$$handoff) || { tail -n 20 $$handoff.log; status=1; }; \
+	  $(call VIEW_TIMING,$$corner,netlist,$(VIEWS)/solofra_isu_$${mode}_$$corner.sdc,$$handoff) || { tail -n 20 $$handoff.log; status=1; }; \
 	  if grep -E $(UNMATCHED_CONSTRAINT) $$handoff.log; then echo "sdc $$mode: FAIL, names above match nothing"; status=1; fi; \
-	  python3 flow/compare_timing.py sdc $$mode $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_$$mode.sdc || status=1; \
+	  python3 flow/compare_timing.py sdc $$mode $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_$${mode}_$$corner.sdc || status=1; \
 	done; done; exit $$status
 
 # each timing model against the block at its ports, under the functional hand-off constraints
 # with the port delays counted from the clock ports
 check-models:
 	@mkdir -p $(VIEW_CHECKS); status=0; \
-	python3 flow/compare_timing.py shell $(VIEWS)/solofra_isu.v $(VIEWS)/solofra_isu_func.sdc $(VIEW_CHECKS) || exit 1; \
+	python3 flow/compare_timing.py shell $(VIEWS)/solofra_isu.v $(VIEWS)/solofra_isu_func_slow.sdc $(VIEW_CHECKS) || exit 1; \
 	for corner in slow fast; do \
 	  for design in netlist model; do \
 	    result=$(VIEW_CHECKS)/model_$${corner}_$$design; rm -f $$result.txt; \
 	    $(call VIEW_TIMING,$$corner,$$design,$(VIEW_CHECKS)/boundary.sdc,$$result) || { tail -n 20 $$result.log; status=1; }; \
 	  done; \
-	  python3 flow/compare_timing.py model $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_func.sdc || status=1; \
+	  python3 flow/compare_timing.py model $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_func_$$corner.sdc || status=1; \
 	done; exit $$status
 
 check-views: views

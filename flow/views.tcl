@@ -3,22 +3,25 @@ source flow/backend.tcl
 set views build/views
 file mkdir $views
 
-# hand-off constraints of one mode
+# hand-off constraints of one mode at one corner
 # the port delays count from a register's clock pin near the mean arrival, which the helper of
-# the constraints picks from the built trees, with both corners loaded so that one pin serves
-# both. the written file holds plain numbers and that pin, and names no library, so that it
-# reads at either corner.
+# the constraints picks from the built trees at the corner loaded, as the sign-off does. a pin
+# picked with both corners loaded lay up to 35 ps from the mean of one of them, so each corner
+# gets a file of its own. the written file holds plain numbers and that pin, and names no
+# library.
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
-  read_corners
+  set corner $::env(VIEW_CORNER)
+  foreach file [dict get $corner_libraries $corner] { read_liberty $file }
+  set_dont_use $dont_use
   read_db $backend/11_final.odb
   set ::clock_tree_built 1
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   read_sdc constraints/$mode.sdc
-  write_sdc -digits 6 $views/solofra_isu_$mode.sdc.written
+  write_sdc -digits 6 $views/solofra_isu_${mode}_$corner.sdc.written
 
-  set written [open $views/solofra_isu_$mode.sdc.written]
-  set output [open $views/solofra_isu_$mode.sdc w]
+  set written [open $views/solofra_isu_${mode}_$corner.sdc.written]
+  set output [open $views/solofra_isu_${mode}_$corner.sdc w]
   puts $output "set_units -time ps -capacitance fF"
   while {[gets $written line] >= 0} {
     if {[string match "# libraries:*" $line] || [string match "# generated-by*" $line]} continue
@@ -26,7 +29,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   }
   close $written
   close $output
-  file delete $views/solofra_isu_$mode.sdc.written
+  file delete $views/solofra_isu_${mode}_$corner.sdc.written
   exit
 }
 

@@ -119,11 +119,11 @@ name = "model_setup_arc_late"
 build = "python3 tests/faults/slow_model_arc.py"
 command = "make check-models"
 says = "model fast: FAIL"
-needs = ["build/views/solofra_isu.v", "build/views/solofra_isu.spef", "build/views/solofra_isu_slow.lib", "build/views/solofra_isu_fast.lib", "build/views/solofra_isu_func.sdc"]
+needs = ["build/views/solofra_isu.v", "build/views/solofra_isu.spef", "build/views/solofra_isu_slow.lib", "build/views/solofra_isu_fast.lib", "build/views/solofra_isu_func_slow.sdc", "build/views/solofra_isu_func_fast.sdc"]
 
 [[fault]]
 name = "handoff_input_delay_changed"
 build = "python3 tests/faults/shift_sdc_delay.py"
 command = "make check-sdc VIEW_MODES=capture"
 says = "sdc capture slow: FAIL"
-needs = ["build/views/solofra_isu.v", "build/views/solofra_isu.spef", "build/views/solofra_isu_capture.sdc"]
+needs = ["build/views/solofra_isu.v", "build/views/solofra_isu.spef", "build/views/solofra_isu_capture_slow.sdc", "build/views/solofra_isu_capture_fast.sdc"]

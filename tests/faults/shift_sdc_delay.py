@@ -2,7 +2,7 @@
 import re
 from pathlib import Path
 
-path = Path("build/views/solofra_isu_capture.sdc")
+path = Path("build/views/solofra_isu_capture_slow.sdc")
 text = path.read_text()
 pattern = r"set_input_delay 1000\.000000 (-clock \S+ \S+ -max [^\n]*\[get_ports \{wb_valid\}\])"
 assert re.search(pattern, text), "input delay not found"

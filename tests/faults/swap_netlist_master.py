@@ -1,8 +1,11 @@
 # deliberate test bug: gives one flop of the views' netlist another drive strength
+import re
 from pathlib import Path
 
 path = Path("build/views/solofra_isu.v")
 text = path.read_text()
-old = " DFFHQNx3_ASAP7_75t_L \\u_clock_test.phase[0]$_DFF_P_ "
-assert old in text, "flop not found"
-path.write_text(text.replace(old, " DFFHQNx2_ASAP7_75t_L \\u_clock_test.phase[0]$_DFF_P_ ", 1))
+pattern = r" DFFHQNx(\d)_ASAP7_75t_(\w+) (\\u_clock_test\.phase\[0\]\$_DFF_P_ )"
+found = re.search(pattern, text)
+assert found, "flop not found"
+size = "2" if found.group(1) != "2" else "3"
+path.write_text(text[:found.start()] + f" DFFHQNx{size}_ASAP7_75t_{found.group(2)} {found.group(3)}" + text[found.end():])
