@@ -176,8 +176,8 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 verdict "hold buffers" [expr {$share >= 8.0}] [format "%.1f of %.1f um2 of cells, %.2f%%, under 8%%" $hold_area $cell_area $share]
 
 # scan
-# every flop is a scan flop whose scan enable comes from scan_en through buffers and inverter
-# pairs, but the stagger phase counter, clocked from test_clk through buffers only, the reset
+# every flop is a scan flop whose scan enable comes from scan_en through buffers, delay cells and
+# inverter pairs, but the stagger phase counter, clocked from test_clk through buffers only, the reset
 # synchronizers, which have an asynchronous clear, and the stages of the crossing
 # synchronizers, which must stay off the chains.
 proc port_behind {net} {
@@ -189,7 +189,7 @@ proc port_behind {net} {
     set master [[$driver getMaster] getName]
     if {[string match INV* $master]} {
       incr inversions
-    } elseif {![string match BUF* $master]} {
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
