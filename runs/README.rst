@@ -74,9 +74,21 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,145 (routed)
      - `r05_second_signoff`_
+   * - r06
+     - 38eba68
+     - whole sign-off with ``scan_en`` timed in capture, FAIL on faults (one
+       open item), hand-off views checked
+     - +27.2
+     - 0
+     - +1.8
+     - 0 after detailed routing (4 congested tiles, at most 1 over, at global route)
+     - 0 (router check and kit deck)
+     - 9,115 (routed)
+     - `r06_scan_enable`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r03_mutants: r03_mutants.rst
 .. _r04_first_signoff: r04_first_signoff.rst
 .. _r05_second_signoff: r05_second_signoff.rst
+.. _r06_scan_enable: r06_scan_enable.rst
