@@ -9,8 +9,8 @@ on M8 and M9 that the chip's bumps land on. Its ports, payloads and registers
 are defined in the interface specification, and its architecture, sizes and
 margins in the specification.
 
-The figures in this manual come from run r05, the whole sign-off of the
-layout built from commit da5e0f1.
+The figures in this manual come from run r07, the whole sign-off of a clean
+rebuild of commit b12a992.
 
 Hand-off views
 --------------
@@ -50,17 +50,19 @@ from the build that was signed off.
      - parasitics of the final layout, one file for both corners
      - read with the netlist by the SDC check
    * - SDC
-     - constraints of the ``func``, ``capture`` and ``shift`` modes with the
-       port delays written as numbers
+     - constraints of the ``func``, ``capture`` and ``shift`` modes, one file
+       for each mode and corner, with the port delays written as numbers from
+       a register near that corner's mean clock arrival
      - read back with the netlist and SPEF, each gives the same worst setup
-       and hold slack as the project's constraints in its mode at each corner
+       and hold slack as the project's constraints in its mode and corner,
+       and the same slack at every port within 1 ps
    * - chain description
      - group, ports and length of each chain, and its cells in order from
        ``scan_in`` to ``scan_out`` with the inversion of each
      - read by the scan shift simulation of all chains on the final netlist
    * - IR reports
-     - functional analysis at placement 5 and shift analysis at placement 6,
-       the worst of each, with a table of all eight placements
+     - functional and shift analyses at the worst placement of each (5 and 3
+       in run r07), with a table of all eight placements
      - written by the sign-off's IR runs, and ``make views`` fails without
        them
 
@@ -126,7 +128,7 @@ clock mux that passes the group's test clock while ``test_mode`` is high.
 ``test_clk`` clocks the stagger phase counter, and the four stagger gates
 derive the group clocks of capture and shift from it. The project's clock
 report measured these insertion delays from the port to the register clock
-pins on the final layout of run r05.
+pins on the final layout of run r07.
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +142,23 @@ pins on the final layout of run r05.
    * - ``core_clk``
      - func
      - 10,563
-     - 281.7 to 320.4, mean 294.4
-     - 168.0 to 195.4, mean 176.9
+     - 283.4 to 323.6, mean 296.9
+     - 170.1 to 195.5, mean 178.2
    * - ``fabric_clk``
      - func
      - 86
-     - 92.6 to 100.0, mean 98.9
-     - 55.5 to 61.2, mean 59.7
+     - 92.3 to 99.7, mean 98.6
+     - 55.4 to 61.0, mean 59.6
    * - ``test_clk``
      - all
      - 2 (phase counter)
-     - 330.0
-     - 191.9
+     - 323.0
+     - 188.0
    * - ``group_clk0`` to ``group_clk3``
      - capture, shift
      - 2,658 to 2,671 each
-     - 318.9 to 382.9, group means 349.2 to 361.7
-     - 185.5 to 228.4, group means 208.3 to 214.3
+     - 304.4 to 381.8, clock means 331.5 to 362.6
+     - 176.1 to 224.5, clock means 197.4 to 214.8
 
 The timing models hold these delays in their arcs, which count from the clock
 ports. The shader core's tree must therefore reach the block's clock port
@@ -168,16 +170,16 @@ Port timing
 A port budget is the part of the cycle that the shader core takes outside the
 block, on inputs and outputs alike. The budgets, which the table repeats from
 the specification, section Port budgets, count from the mean clock arrival at
-the block's port registers. In run r05 that arrival was 292.8 ps at SS and
-176.7 ps at FF for ``core_clk``, 98.3 and 59.4 ps for ``fabric_clk``, and
-328.8 and 191.4 ps for ``test_clk`` at the phase counter. In functional mode
-every port register lay within 25.6 ps of the mean of its clock.
+the block's port registers. In run r07 that arrival was 294.5 ps at SS and
+177.9 ps at FF for ``core_clk``, 98.2 and 59.3 ps for ``fabric_clk``, and
+322.0 and 187.6 ps for ``test_clk`` at the phase counter. Every port register
+lay within 27.4 ps of the mean of its clock.
 
 The block's timing assumes that a ``BUFx4_ASAP7_75t_L`` of the kit drives
 each input and that each output drives 5 fF. Hold is checked with no delay
 outside the block, so the hold slack is what is left for the chip's clock skew
 against the mean arrival, beyond the chip's clock-to-output and wire delay. The
-table gives the worst slack in run r05 of the paths that start at the inputs
+table gives the worst slack in run r07 of the paths that start at the inputs
 and of those that end at the outputs of each interface.
 
 .. list-table::
@@ -192,33 +194,33 @@ and of those that end at the outputs of each interface.
    * - decode
      - ``core_clk``
      - 400
-     - 78.7, 514.1
-     - 45.4, 50.5
+     - 75.7, 519.9
+     - 38.5, 48.0
    * - writeback
      - ``core_clk``
      - 580
-     - 84.1, 321.7
-     - 40.9, 70.5
+     - 135.3, 331.2
+     - 31.9, 65.5
    * - vector dispatch
      - ``core_clk``
      - 560
-     - 85.8, 320.0
-     - 55.1, 37.6
+     - 51.6, 312.1
+     - 52.6, 37.7
    * - scalar pipe
      - ``core_clk``
      - 420
-     - 96.1, 334.5
-     - 51.1, 36.9
+     - 51.5, 344.1
+     - 44.2, 42.2
    * - control (AHB)
      - ``fabric_clk``
      - 1,100
-     - 998.9, 1,122.0
-     - 23.7, 44.4
+     - 919.9, 1,098.8
+     - 18.8, 49.8
    * - every port in capture and shift
      - ``test_clk``
      - 1,000
-     - 327.8, 129.8
-     - 5.7, 39.9
+     - 169.7, 104.5
+     - 7.1, 40.2
 
 The pin edges and layers are given in the specification, sections Floorplan
 and Pins per edge, and the LEF gives the position of each pin. The writeback
@@ -238,15 +240,15 @@ interface specification, section Resets.
 
    * - Reset
      - Reset with it in the shader core
-     - Timing in functional mode (run r05)
+     - Timing in functional mode (run r07)
    * - ``core_rst_n``
      - decode, the operand collectors, the lanes and the scalar pipe
      - assertion reaches all core registers within one ``core_clk`` period,
-       recovery slack 727 ps at SS
+       recovery slack 675 ps at SS
    * - ``fabric_rst_n``
      - the bus masters that can address the block
      - assertion reaches all fabric registers within one ``fabric_clk``
-       period, recovery slack 2,316 ps at SS
+       period, recovery slack 2,361 ps at SS
 
 At power-up both resets are held for at least their minimum length, with
 both clocks running. In capture and shift both reset pins bypass their
@@ -256,7 +258,7 @@ Power and bumps
 ---------------
 
 The block has one supply, VDD and VSS, shared by its cells and memories, with
-no power domains. The power of each workload in run r05, at the typical
+no power domains. The power of each workload in run r07, at the typical
 corner with the activity of its testbench run, is as follows.
 
 .. list-table::
@@ -270,14 +272,14 @@ corner with the activity of its testbench run, is as follows.
      - Leakage (mW)
    * - functional peak
      - ``test=workload``
-     - 53.2
+     - 53.3
      - 39.9
      - 1.25
    * - scan shift
      - ``test=shift``, 200 shifts after the chains are full
      - 10.3
      - 4.75
-     - 1.25
+     - 1.24
 
 The memories count at the power of the kit's placeholder views plus the
 specification's figure per memory, which alone gives 14.4 mW in the functional
@@ -304,7 +306,7 @@ and dy at least 10.2 µm, only three columns and two rows of bumps lie over
 the core, three of them VDD, which is the worst case. Smaller offsets give 8,
 9 or 12 bumps. The IR analyses cover the worst case at both ends of its range
 in each direction and in both polarities, in eight placements. Both workloads
-met the limit at all of them in run r05.
+met the limit at all of them in run r07.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +325,7 @@ met the limit at all of them in run r05.
      - VDD
      - east, north
      - 2.13, 1.51
-     - 0.39, 0.30
+     - 0.39, 0.31
    * - 2
      - 17.6
      - 10.2
@@ -336,21 +338,21 @@ met the limit at all of them in run r05.
      - 50
      - VDD
      - east, south
-     - 1.43, 2.00
-     - 0.28, 0.42
+     - 1.43, 1.99
+     - 0.29, 0.42
    * - 4
      - 17.6
      - 50
      - VSS
      - east, south
-     - 1.98, 1.47
+     - 2.02, 1.47
      - 0.42, 0.29
    * - 5
      - 50
      - 10.2
      - VDD
      - west, north
-     - 2.31, 1.42
+     - 2.31, 1.43
      - 0.41, 0.28
    * - 6
      - 50
@@ -364,15 +366,15 @@ met the limit at all of them in run r05.
      - 50
      - VDD
      - west, south
-     - 1.62, 1.93
+     - 1.63, 1.92
      - 0.30, 0.37
    * - 8
      - 50
      - 50
      - VSS
      - west, south
-     - 1.99, 1.45
-     - 0.38, 0.28
+     - 2.00, 1.46
+     - 0.39, 0.28
 
 The largest functional drop lies at affine register file bank 3
 (``u_operand.g_bank[3]``). The static shift analysis averages the staggered
@@ -383,7 +385,7 @@ Scan
 
 The block has full scan in 16 chains, four in each stagger group, and
 ``scan_in[4g+3:4g]`` and ``scan_out[4g+3:4g]`` serve the chains of group g.
-In run r05 each chain holds 664 or 665 cells, and one lockup latch in group 0
+In run r07 each chain holds 664 or 665 cells, and one lockup latch in group 0
 joins the fabric tree to a core tree. The kit's scan flop has only an inverted
 output, so each cell holds the inverse of the one before it, as the chain
 description records.
@@ -397,7 +399,7 @@ in the interface specification, section Scan phase. A test runs as follows.
    at that edge and the next cycle is phase 0, so all copies of the block
    take the same phase.
 #. Shift with ``scan_en`` high. A load takes one shift of each group per cell
-   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r05.
+   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r07.
 #. Capture by dropping ``scan_en`` in phase 3, and raise it again in a later
    phase 3.
 #. Return to functional mode through a reset of both domains, because a shift
@@ -407,20 +409,27 @@ Every port has a budget of 1.0 ns on ``test_clk`` in capture and shift, and
 the test ports have it in functional mode too. ``scan_en`` is held constant in
 functional mode and in shift. In capture it is timed with the 1.0 ns budget
 from any ``test_clk`` edge to the next edge of a group clock, one ``test_clk``
-period later, which covers a change in phase 3. This constraint came after
-run r05, whose capture mode held ``scan_en`` constant, so r05 gives no figure
-for it.
+period later, which covers a change in phase 3. Its tree of four buffer levels
+delays it by 254.9 to 424.9 ps at SS and 137.7 to 252.2 ps at FF, and in run
+r07 its worst setup slack is +597.2 ps at SS and its worst hold slack +50.7 ps
+at FF.
 
 Release status
 --------------
 
-Run r05 gave SIGNOFF PASS, with 28 checks passed and six with nothing to
-judge. Both IR analyses passed at all eight placements, and the project's
-clock report, target check and scan shift simulation of all 16 chains passed
-on the same layout. Not run on r05, and left for the release build, are the
-checks of the hand-off views, a ``make signoff`` from a clean checkout, and
-the timing of ``scan_en`` in capture.
+Release 1.0 is commit b12a992, and it is not signed off. Run r07, a
+``make signoff`` from a clean checkout of that commit, gave SIGNOFF OPEN: 29
+checks of the sign-off passed, four had nothing to judge, and the faults
+check left one fault open, because its own check, the comparison of the
+timing models with the block, fails at ``ahb_hready``, ``ahb_hsel`` and
+``ahb_htrans[1]``. There the models are 4.7 to 7.8 ps pessimistic in hold.
+A model that is pessimistic costs the chip hold margin at those three
+inputs but hides no miss. Both IR analyses passed at all eight placements,
+and the clock report, the targets on the final layout, the checks of the
+other views and the scan shift simulation of all 16 chains from the views
+passed.
 
-Two margins are thin. Hold at FF is +2.6 ps inside the block, and the
-functional drop at placement 5 is 2.31% against 2.4%. The chip's flat timing,
-with its clock tree and extraction, must confirm the hold margin.
+Two margins are thin. Hold at FF is +1.8 ps inside the block, on a scan hop
+in group 2, and the functional drop at placement 5 is 2.31% against 2.4%.
+The chip's flat timing, with its clock tree and extraction, must confirm the
+hold margin.

@@ -85,6 +85,17 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,115 (routed)
      - `r06_scan_enable`_
+   * - r07
+     - b12a992
+     - ``make signoff`` from a clean checkout, release 1.0: OPEN (the timing
+       model check and its fault), the layout equal to r06's
+     - +27.2
+     - 0
+     - +1.8
+     - as r06
+     - 0 (router check and kit deck)
+     - 9,115 (routed)
+     - `r07_release_build`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -92,3 +103,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r04_first_signoff: r04_first_signoff.rst
 .. _r05_second_signoff: r05_second_signoff.rst
 .. _r06_scan_enable: r06_scan_enable.rst
+.. _r07_release_build: r07_release_build.rst
