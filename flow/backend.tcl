@@ -116,8 +116,12 @@ proc report_cells {} {
 # the kit's delay cells give the most hold delay per area, so hold repair alone may use them.
 # the flow bars every *xp* cell, and the bar stands again for the other steps.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# each hold repair leaves 6 ps over the check, since timing of the block inside the chip
+# (flat, with the chip's parasitics at the block's edge) reads hold 4 to 6 ps worse than the
+# block alone, and the fast corner takes the parasitics of the one extraction corner.
+set hold_margin 6
 proc repair_hold {args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold {*}$args
+  repair_timing -hold -hold_margin $::hold_margin {*}$args
   set_dont_use $::hold_cells
 }

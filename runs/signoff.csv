@@ -6,16 +6,16 @@ isu,bench_scalar_issue_per_kcycle,1000
 isu,bench_shift_window_end_ns,9820
 isu,bench_shift_window_start_ns,7820
 isu,bench_writeback_per_kcycle,1000
-isu,cell_area_um2,9115.08
+isu,cell_area_um2,9195.53
 isu,core_area_um2,18464.6
 isu,die_area_um2,19658.5
 isu,excepted_endpoints,11536
 isu,exceptions,14
-isu,hold_slack_ns,0.001845
+isu,hold_slack_ns,0.004736
 isu,max_delays_ns,3.611
 isu,period_ns,1.111
-isu,power_mw,53.2534
-isu,setup_slack_ns,0.027245
+isu,power_mw,53.205
+isu,setup_slack_ns,0.026838
 isu,synth_cells,49730
 isu,timed_endpoints,79236
-isu,wire_length_um,492402
+isu,wire_length_um,493326
