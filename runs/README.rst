@@ -96,6 +96,17 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,115 (routed)
      - `r07_release_build`_
+   * - r08
+     - 7af213a
+     - whole sign-off with 6 ps of hold margin in the flow's repairs,
+       recorded: OPEN (the timing model check and its fault)
+     - +26.8
+     - 0
+     - +4.7
+     - 0 after detailed routing (6 congested tiles, at most 1 over, at global route)
+     - 0 (router check and kit deck)
+     - 9,196 (routed)
+     - `r08_hold_margin`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -104,3 +115,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r05_second_signoff: r05_second_signoff.rst
 .. _r06_scan_enable: r06_scan_enable.rst
 .. _r07_release_build: r07_release_build.rst
+.. _r08_hold_margin: r08_hold_margin.rst
