@@ -2,7 +2,7 @@ BACKEND := build/backend
 VIEWS := build/views
 BACKEND_COMMON := flow/backend.tcl flow/common.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
+.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models model-probe signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
 
 $(BACKEND)/%.inputs: FORCE
 	@mkdir -p $(BACKEND)
@@ -126,6 +126,15 @@ check-models:
 	  done; \
 	  python3 flow/compare_timing.py model $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_func_$$corner.sdc || status=1; \
 	done; exit $$status
+
+# the fast model's hold arcs at ahb_hready against the timer, under one change of the writer's
+# session at a time; each setting writes a model of its own, four sessions side by side
+PROBE_SETTINGS := base no_parasitics no_derate no_uncertainty no_scan_en_case plain_input_delay false_path_to_registers disabled_register_inputs
+model-probe: $(BACKEND)/11_final.odb
+	@mkdir -p build/model_probe; \
+	echo $(PROBE_SETTINGS) | tr ' ' '\n' | xargs -P 4 -I @ sh -c \
+	  'PROBE_PORT=ahb_hready PROBE_CLOCK=fabric_clk PROBE_SETTING=@ $(LAYOUT) flow/model_probe.tcl > build/model_probe/@.log 2>&1 || { tail -n 5 build/model_probe/@.log; exit 1; }'; \
+	status=$$?; for setting in $(PROBE_SETTINGS); do grep '^probe' build/model_probe/$$setting.log || { echo "probe $$setting: no result"; status=1; }; done; exit $$status
 
 check-views: views
 	@failed=0; for check in check-lef check-netlist check-sdc check-models scan-sim-final; do \

@@ -107,6 +107,17 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,196 (routed)
      - `r08_hold_margin`_
+   * - r09
+     - 7af213a
+     - probe of the timing model writer on r08's layout: no setting explains
+       the hold arcs at three AHB inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r09_model_probe`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -116,3 +127,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r06_scan_enable: r06_scan_enable.rst
 .. _r07_release_build: r07_release_build.rst
 .. _r08_hold_margin: r08_hold_margin.rst
+.. _r09_model_probe: r09_model_probe.rst
