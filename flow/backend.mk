@@ -127,14 +127,19 @@ check-models:
 	  python3 flow/compare_timing.py model $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_func_$$corner.sdc || status=1; \
 	done; exit $$status
 
-# the fast model's hold arcs at ahb_hready against the timer, under one change of the writer's
-# session at a time; each setting writes a model of its own, four sessions side by side
-PROBE_SETTINGS := base no_parasitics no_derate no_uncertainty no_scan_en_case plain_input_delay false_path_to_registers disabled_register_inputs
+# the models' hold arcs at the AHB inputs, or at every data input, against the timer, under one
+# change of the writer's session at a time; each run writes a model of its own, four side by side
+PROBE_RUNS := fast:ahb_hready:base fast:ahb_hready:no_parasitics fast:ahb_hready:no_derate \
+	fast:ahb_hready:no_uncertainty fast:ahb_hready:no_scan_en_case fast:ahb_hready:plain_input_delay \
+	fast:ahb_hready:false_path_to_registers fast:ahb_hready:disabled_register_inputs \
+	fast:all:base slow:all:base fast:all:error_register_x4 slow:all:error_register_x4 \
+	fast:ahb_hready:error_gate_x2 fast:ahb_hready:error_gate_slvt
 model-probe: $(BACKEND)/11_final.odb
 	@mkdir -p build/model_probe; \
-	echo $(PROBE_SETTINGS) | tr ' ' '\n' | xargs -P 4 -I @ sh -c \
-	  'PROBE_PORT=ahb_hready PROBE_CLOCK=fabric_clk PROBE_SETTING=@ $(LAYOUT) flow/model_probe.tcl > build/model_probe/@.log 2>&1 || { tail -n 5 build/model_probe/@.log; exit 1; }'; \
-	status=$$?; for setting in $(PROBE_SETTINGS); do grep '^probe' build/model_probe/$$setting.log || { echo "probe $$setting: no result"; status=1; }; done; exit $$status
+	echo $(PROBE_RUNS) | tr ' ' '\n' | xargs -P 4 -I @ sh -c \
+	  'set -- $$(echo @ | tr : " "); PROBE_CORNER=$$1 PROBE_PORT=$$2 PROBE_SETTING=$$3 $(LAYOUT) flow/model_probe.tcl > build/model_probe/$$3_$$1_$$2.log 2>&1 || { tail -n 5 build/model_probe/$$3_$$1_$$2.log; exit 1; }'; \
+	status=$$?; for run in $(PROBE_RUNS); do set -- $$(echo $$run | tr : ' '); \
+	  grep '^probe' build/model_probe/$$3_$$1_$$2.log || { echo "probe $$run: no result"; status=1; }; done; exit $$status
 
 check-views: views
 	@failed=0; for check in check-lef check-netlist check-sdc check-models scan-sim-final; do \
