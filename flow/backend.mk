@@ -133,7 +133,8 @@ PROBE_RUNS := fast:ahb_hready:base fast:ahb_hready:no_parasitics fast:ahb_hready
 	fast:ahb_hready:no_uncertainty fast:ahb_hready:no_scan_en_case fast:ahb_hready:plain_input_delay \
 	fast:ahb_hready:false_path_to_registers fast:ahb_hready:disabled_register_inputs \
 	fast:all:base slow:all:base fast:all:error_register_x4 slow:all:error_register_x4 \
-	fast:ahb_hready:error_gate_x2 fast:ahb_hready:error_gate_slvt
+	fast:ahb_hready:error_gate_x2 fast:ahb_hready:error_gate_slvt slow:ahb_hready:base \
+	slow:ahb_hready:error_gate_x2
 model-probe: $(BACKEND)/11_final.odb
 	@mkdir -p build/model_probe; \
 	echo $(PROBE_RUNS) | tr ' ' '\n' | xargs -P 4 -I @ sh -c \
