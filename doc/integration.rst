@@ -9,8 +9,8 @@ on M8 and M9 that the chip's bumps land on. Its ports, payloads and registers
 are defined in the interface specification, and its architecture, sizes and
 margins in the specification.
 
-The figures in this manual come from run r07, the whole sign-off of a clean
-rebuild of commit b12a992.
+The figures in this manual come from run r10, the whole sign-off of a clean
+rebuild of commit 3b82c3c with the release bars.
 
 Hand-off views
 --------------
@@ -62,7 +62,7 @@ from the build that was signed off.
      - read by the scan shift simulation of all chains on the final netlist
    * - IR reports
      - functional and shift analyses at the worst placement of each (5 and 3
-       in run r07), with a table of all eight placements
+       in run r10), with a table of all eight placements
      - written by the sign-off's IR runs, and ``make views`` fails without
        them
 
@@ -110,7 +110,7 @@ The clock ports and the 18 ports whose paths are bounded by
 ``set_max_delay -ignore_clock_latency`` (``core_rst_n``, ``fabric_rst_n`` and
 ``scan_in``) are left out of the comparison and listed with their gaps by the
 check. The model times them as ordinary paths with the clock latency, so it
-is optimistic there (by up to 281 ps at SS on ``scan_in``) and the chip must
+is optimistic there (by up to 287 ps at SS on ``scan_in``) and the chip must
 take their bounds from the interface specification.
 
 Clocks
@@ -128,7 +128,7 @@ clock mux that passes the group's test clock while ``test_mode`` is high.
 ``test_clk`` clocks the stagger phase counter, and the four stagger gates
 derive the group clocks of capture and shift from it. The project's clock
 report measured these insertion delays from the port to the register clock
-pins on the final layout of run r07.
+pins on the final layout of run r10.
 
 .. list-table::
    :header-rows: 1
@@ -142,23 +142,23 @@ pins on the final layout of run r07.
    * - ``core_clk``
      - func
      - 10,563
-     - 283.4 to 323.6, mean 296.9
-     - 170.1 to 195.5, mean 178.2
+     - 281.6 to 322.2, mean 295.6
+     - 169.6 to 195.0, mean 177.9
    * - ``fabric_clk``
      - func
      - 86
-     - 92.3 to 99.7, mean 98.6
-     - 55.4 to 61.0, mean 59.6
+     - 92.3 to 99.5, mean 98.5
+     - 55.5 to 60.9, mean 59.6
    * - ``test_clk``
      - all
      - 2 (phase counter)
-     - 323.0
-     - 188.0
+     - 322.3
+     - 187.7
    * - ``group_clk0`` to ``group_clk3``
      - capture, shift
      - 2,658 to 2,671 each
-     - 304.4 to 381.8, clock means 331.5 to 362.6
-     - 176.1 to 224.5, clock means 197.4 to 214.8
+     - 303.8 to 380.5, clock means 331.7 to 359.9
+     - 175.9 to 223.8, clock means 197.7 to 213.1
 
 The timing models hold these delays in their arcs, which count from the clock
 ports. The shader core's tree must therefore reach the block's clock port
@@ -170,16 +170,16 @@ Port timing
 A port budget is the part of the cycle that the shader core takes outside the
 block, on inputs and outputs alike. The budgets, which the table repeats from
 the specification, section Port budgets, count from the mean clock arrival at
-the block's port registers. In run r07 that arrival was 294.5 ps at SS and
-177.9 ps at FF for ``core_clk``, 98.2 and 59.3 ps for ``fabric_clk``, and
-322.0 and 187.6 ps for ``test_clk`` at the phase counter. Every port register
-lay within 27.4 ps of the mean of its clock.
+the block's port registers. In run r10 that arrival was 292.9 ps at SS and
+177.0 ps at FF for ``core_clk``, 98.1 and 59.3 ps for ``fabric_clk``, and
+321.6 and 187.4 ps for ``test_clk`` at the phase counter. Every port register
+lay within 29.0 ps of the mean of its clock.
 
 The block's timing assumes that a ``BUFx4_ASAP7_75t_L`` of the kit drives
 each input and that each output drives 5 fF. Hold is checked with no delay
 outside the block, so the hold slack is what is left for the chip's clock skew
 against the mean arrival, beyond the chip's clock-to-output and wire delay. The
-table gives the worst slack in run r07 of the paths that start at the inputs
+table gives the worst slack in run r10 of the paths that start at the inputs
 and of those that end at the outputs of each interface.
 
 .. list-table::
@@ -194,33 +194,33 @@ and of those that end at the outputs of each interface.
    * - decode
      - ``core_clk``
      - 400
-     - 75.7, 519.9
-     - 38.5, 48.0
+     - 81.4, 520.1
+     - 43.9, 50.0
    * - writeback
      - ``core_clk``
      - 580
-     - 135.3, 331.2
-     - 31.9, 65.5
+     - 134.0, 329.5
+     - 36.9, 66.2
    * - vector dispatch
      - ``core_clk``
      - 560
-     - 51.6, 312.1
-     - 52.6, 37.7
+     - 38.1, 313.2
+     - 39.2, 38.3
    * - scalar pipe
      - ``core_clk``
      - 420
-     - 51.5, 344.1
-     - 44.2, 42.2
+     - 69.9, 336.8
+     - 41.0, 42.0
    * - control (AHB)
      - ``fabric_clk``
      - 1,100
-     - 919.9, 1,098.8
-     - 18.8, 49.8
+     - 921.6, 1,098.5
+     - 18.9, 48.3
    * - every port in capture and shift
      - ``test_clk``
      - 1,000
-     - 169.7, 104.5
-     - 7.1, 40.2
+     - 237.6, 125.2
+     - 7.0, 38.8
 
 The pin edges and layers are given in the specification, sections Floorplan
 and Pins per edge, and the LEF gives the position of each pin. The writeback
@@ -240,15 +240,15 @@ interface specification, section Resets.
 
    * - Reset
      - Reset with it in the shader core
-     - Timing in functional mode (run r07)
+     - Timing in functional mode (run r10)
    * - ``core_rst_n``
      - decode, the operand collectors, the lanes and the scalar pipe
      - assertion reaches all core registers within one ``core_clk`` period,
-       recovery slack 675 ps at SS
+       recovery slack 705 ps at SS
    * - ``fabric_rst_n``
      - the bus masters that can address the block
      - assertion reaches all fabric registers within one ``fabric_clk``
-       period, recovery slack 2,361 ps at SS
+       period, recovery slack 2,360 ps at SS
 
 At power-up both resets are held for at least their minimum length, with
 both clocks running. In capture and shift both reset pins bypass their
@@ -258,7 +258,7 @@ Power and bumps
 ---------------
 
 The block has one supply, VDD and VSS, shared by its cells and memories, with
-no power domains. The power of each workload in run r07, at the typical
+no power domains. The power of each workload in run r10, at the typical
 corner with the activity of its testbench run, is as follows.
 
 .. list-table::
@@ -272,7 +272,7 @@ corner with the activity of its testbench run, is as follows.
      - Leakage (mW)
    * - functional peak
      - ``test=workload``
-     - 53.3
+     - 53.2
      - 39.9
      - 1.25
    * - scan shift
@@ -306,7 +306,7 @@ and dy at least 10.2 µm, only three columns and two rows of bumps lie over
 the core, three of them VDD, which is the worst case. Smaller offsets give 8,
 9 or 12 bumps. The IR analyses cover the worst case at both ends of its range
 in each direction and in both polarities, in eight placements. Both workloads
-met the limit at all of them in run r07.
+met the limit at all of them in run r10.
 
 .. list-table::
    :header-rows: 1
@@ -332,21 +332,21 @@ met the limit at all of them in run r07.
      - VSS
      - east, north
      - 1.37, 2.15
-     - 0.28, 0.40
+     - 0.28, 0.41
    * - 3
      - 17.6
      - 50
      - VDD
      - east, south
      - 1.43, 1.99
-     - 0.29, 0.42
+     - 0.29, 0.43
    * - 4
      - 17.6
      - 50
      - VSS
      - east, south
-     - 2.02, 1.47
-     - 0.42, 0.29
+     - 2.00, 1.47
+     - 0.43, 0.30
    * - 5
      - 50
      - 10.2
@@ -366,7 +366,7 @@ met the limit at all of them in run r07.
      - 50
      - VDD
      - west, south
-     - 1.63, 1.92
+     - 1.62, 1.92
      - 0.30, 0.37
    * - 8
      - 50
@@ -385,7 +385,7 @@ Scan
 
 The block has full scan in 16 chains, four in each stagger group, and
 ``scan_in[4g+3:4g]`` and ``scan_out[4g+3:4g]`` serve the chains of group g.
-In run r07 each chain holds 664 or 665 cells, and one lockup latch in group 0
+In run r10 each chain holds 664 or 665 cells, and one lockup latch in group 0
 joins the fabric tree to a core tree. The kit's scan flop has only an inverted
 output, so each cell holds the inverse of the one before it, as the chain
 description records.
@@ -399,7 +399,7 @@ in the interface specification, section Scan phase. A test runs as follows.
    at that edge and the next cycle is phase 0, so all copies of the block
    take the same phase.
 #. Shift with ``scan_en`` high. A load takes one shift of each group per cell
-   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r07.
+   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r10.
 #. Capture by dropping ``scan_en`` in phase 3, and raise it again in a later
    phase 3.
 #. Return to functional mode through a reset of both domains, because a shift
@@ -410,26 +410,31 @@ the test ports have it in functional mode too. ``scan_en`` is held constant in
 functional mode and in shift. In capture it is timed with the 1.0 ns budget
 from any ``test_clk`` edge to the next edge of a group clock, one ``test_clk``
 period later, which covers a change in phase 3. Its tree of four buffer levels
-delays it by 254.9 to 424.9 ps at SS and 137.7 to 252.2 ps at FF, and in run
-r07 its worst setup slack is +597.2 ps at SS and its worst hold slack +50.7 ps
+delays it by 245.1 to 419.8 ps at SS and 132.4 to 249.1 ps at FF, and in run
+r10 its worst setup slack is +622.3 ps at SS and its worst hold slack +47.3 ps
 at FF.
 
 Release status
 --------------
 
-Release 1.0 is commit b12a992, and it is not signed off. Run r07, a
-``make signoff`` from a clean checkout of that commit, gave SIGNOFF OPEN: 29
-checks of the sign-off passed, four had nothing to judge, and the faults
-check left one fault open, because its own check, the comparison of the
-timing models with the block, fails at ``ahb_hready``, ``ahb_hsel`` and
-``ahb_htrans[1]``. There the models are 4.7 to 7.8 ps pessimistic in hold.
-A model that is pessimistic costs the chip hold margin at those three
-inputs but hides no miss. Both IR analyses passed at all eight placements,
-and the clock report, the targets on the final layout, the checks of the
-other views and the scan shift simulation of all 16 chains from the views
-passed.
+Release 1.0 is commit 3b82c3c, which replaces the earlier candidate b12a992
+(run r07) with a layout whose hold repair leaves a margin. It is not signed
+off. Run r10, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of that commit, gave SIGNOFF FAIL, with 29 checks passed and faults failed on its one open item, which the release bars do not accept. The one open item is the faults
+check, where one planted fault cannot be judged, because its own check, the
+comparison of the timing models with the block, fails at ``ahb_hready``,
+``ahb_hsel`` and ``ahb_htrans[1]``. There the models are 4.3 ps (FF) and
+7.3 ps (SS) pessimistic in hold. The model writer times the path from these
+inputs into the error response register shorter than its own timer, while
+it agrees with the timer within 0.05 ps at every other data input (run
+r11). A model that is pessimistic costs the chip hold margin at those three
+inputs but hides no miss. The chip may take the hold requirement of these
+three inputs from the block's netlist and SPEF instead. Both IR analyses
+passed at all eight placements, and the clock report, the targets on the
+final layout, the checks of the other views and the scan shift simulation
+of all 16 chains from the views passed.
 
-Two margins are thin. Hold at FF is +1.8 ps inside the block, on a scan hop
-in group 2, and the functional drop at placement 5 is 2.31% against 2.4%.
-The chip's flat timing, with its clock tree and extraction, must confirm the
-hold margin.
+Hold at FF is +4.7 ps inside the block, on a scan hop in group 2, after hold
+repair with a margin of 6 ps. The chip's flat timing, with its clock tree and
+extraction, must confirm it. The functional drop at placement 5 is 2.31%
+against 2.4%, with the memories counted pessimistically.

@@ -118,6 +118,28 @@ the last recorded run stand in ``signoff.csv``.
      -
      -
      - `r09_model_probe`_
+   * - r10
+     - 3b82c3c
+     - release run: whole sign-off of a clean rebuild with the release bars,
+       both IR analyses, views and their checks: FAIL (the timing model check and its fault)
+     - +26.8
+     - 0
+     - +4.7
+     - 0 after detailed routing (6 congested tiles, at most 1 over, at global route)
+     - 0 (router check and kit deck)
+     - 9,196 (routed)
+     - `r10_release`_
+   * - r11
+     - b095c95
+     - probe of the model writer on r10's layout: the hold arcs at three AHB
+       inputs follow the error response register's path
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r11_model_writer`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -128,3 +150,5 @@ the last recorded run stand in ``signoff.csv``.
 .. _r07_release_build: r07_release_build.rst
 .. _r08_hold_margin: r08_hold_margin.rst
 .. _r09_model_probe: r09_model_probe.rst
+.. _r10_release: r10_release.rst
+.. _r11_model_writer: r11_model_writer.rst

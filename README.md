@@ -12,53 +12,55 @@ four of them and the chip 384.
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed design of runs r06 and r07 (die 171.7 by 114.5 um): the eight affine register
+*Routed design of runs r08 and r10 (die 171.7 by 114.5 um): the eight affine register
 file banks in two columns with their pins facing inward, the instruction
 buffer at the north, signals on M1 to M7. Drawn by `flow/images.tcl` and
 reduced (`make doc/images/routed.png`).*
 
 ## Status
 
-Release 1.0 is commit b12a992. It is **not signed off**: run r07, a
-`make signoff` from a clean checkout of that commit with an empty build
-folder, gives SIGNOFF OPEN. Every check of `signoff run signoff/isu.toml`
+Release 1.0 is commit 3b82c3c. It is **not signed off**: run r10, a
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with an empty build folder, gives SIGNOFF FAIL, with 29 checks passed and faults failed on its one open item, which the release bars do not accept. Every check of the sign-off
 passed except faults, where one of the four planted view faults cannot be
 judged, because its own check fails on the clean views. That check compares
-the timing models with the block at every port, and the models are 4.7 to
-7.8 ps pessimistic in hold at `ahb_hready`, `ahb_hsel` and `ahb_htrans[1]`,
-against a tolerance of 1.6 to 2.4 ps there. Both rows stand in
-`signoff/pending`, and `signoff run --release`, which an open item fails,
-was not run. Everything else that `make signoff` runs passes: both IR
-analyses at all eight bump placements, the clock report, the floorplan and
-scan targets on the final layout, the checks of the abstract, the netlist and
-the hand-off constraints, and the scan shift simulation of all 16 chains from
-the hand-off views. The clean rebuild gave the same layout, byte for byte, as
-the working build of run r06, whose figures `runs/signoff.csv` records. Hold
-at FF is thin, +1.8 ps, and so is the functional IR drop at placement 5,
-2.31% against 2.4%. The records of runs r06 and r07 in `runs/` give the
-causes and the figures.
+the timing models with the block at every port, and the models are 4.3 ps
+(FF) and 7.3 ps (SS) pessimistic in hold at `ahb_hready`, `ahb_hsel` and
+`ahb_htrans[1]`, against a tolerance of 1.6 to 2.4 ps there. The model
+writer times the path from these inputs into the error response register
+7.4 ps (FF) and 13.8 ps (SS) shorter than its own timer, while it agrees with
+the timer within 0.05 ps at every other data input (run r11). That is a
+fault of the writer, and the design is not changed to suit it. Both rows stand in `signoff/pending`.
+Everything else that `make signoff` runs passes: both IR analyses at all
+eight bump placements, the clock report, the floorplan and scan targets on
+the final layout, the checks of the abstract, the netlist and the hand-off
+constraints, and the scan shift simulation of all 16 chains from the
+hand-off views. Hold repair now leaves a margin of 6 ps, which gave +4.7 ps
+at FF after routing (run r08; +1.8 ps in release candidate b12a992, run r07).
+The functional IR drop at placement 5 is 2.31% against 2.4%. The records in
+`runs/` give the causes and the figures.
 
-The figures below come from run r07 on commit b12a992, except where a row
+The figures below come from run r10 on commit 3b82c3c, except where a row
 names an earlier run (r01 at 332eb3b, r03 at 52d9608).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, no negative slack | +27.2 ps in func, +104.5 ps in capture and shift (sign-off, SS) | met |
-| Hold, every mode, SS and FF | no negative slack | +1.8 ps at FF in every mode, +15.7 ps at SS | met |
+| Core clock at SS, setup | 1.111 ns, no negative slack | +26.8 ps in func, +125.2 ps in capture and shift (sign-off, SS) | met |
+| Hold, every mode, SS and FF | no negative slack | +4.7 ps at FF in every mode, +17.6 ps at SS | met |
 | Port budgets | the specification's budget per interface | every port within its budget (slack check, all modes and corners) | met |
-| Scan enable in capture | settles within one `test_clk` period | tree 254.9 to 424.9 ps at SS; slack +597.2 ps setup at SS, +50.7 ps hold at FF | met |
+| Scan enable in capture | settles within one `test_clk` period | tree 245.1 to 419.8 ps at SS; slack +622.3 ps setup at SS, +47.3 ps hold at FF | met |
 | Issue rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Vector writeback rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Select to dispatch port | at most 5 cycles | 3 (`test=workload`) | met |
 | Synthesized cells | about 50,000 (at most 100,000) | 49,730 at depth 2 | met |
 | Issue-window depth | 1 to 3, nearest 50,000 cells | 2 (r01) | set |
 | Outline at RTL freeze | die at most 19,659 um2 (the specification's goal) | 171.72 by 114.48 um, 19,658.5 um2 | met |
-| Outline and utilization | 3:2 at 56% | 56.0% at the floorplan, 67.0% after routing | met |
-| SLVT share | at most 35% of cells | 1,057 of 62,421 cells, 1.7% (routed) | met |
-| Hold buffers | under 8% of cell area | 443.9 of 9,115.1 um2, 4.87% (routed) | met |
+| Outline and utilization | 3:2 at 56% | 56.0% at the floorplan, 67.5% after routing | met |
+| SLVT share | at most 35% of cells | 1,129 of 63,780 cells, 1.8% (routed) | met |
+| Hold buffers | under 8% of cell area | 524.7 of 9,195.5 um2, 5.71% (routed) | met |
 | Scan chains | 16, balanced within 2% | 16 chains of 664 or 665 cells, 0.15% spread; the shift simulation passes all 16 on the final netlist of the views | met |
-| Static IR drop, functional | 2.4% at the simulated power, each rail, eight bump placements | 2.31% worst (VDD, placement 5) at 53.3 mW | met |
-| Static IR drop, shift | 2.4% at the simulated power, each rail, eight bump placements | 0.42% worst at 10.3 mW | met |
+| Static IR drop, functional | 2.4% at the simulated power, each rail, eight bump placements | 2.31% worst (VDD, placement 5) at 53.2 mW | met |
+| Static IR drop, shift | 2.4% at the simulated power, each rail, eight bump placements | 0.43% worst at 10.3 mW | met |
 | Router, DRC and LVS | no violation, the kit's deck | 0 router violations; drc and lvs pass | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equal to the sources (`make mutant-proofs`) | met |
@@ -76,7 +78,7 @@ so it overstates the memories' share.
 The RTL is frozen at commit 215c6a4, the last change to `rtl/`: the first
 whole sign-off (r04) called for no RTL change, and neither did r05 to r07,
 since their misses lay in the constraints, the scan enable buffering, the
-power mesh, the bench and the views. A later RTL change needs a reason from a report, a
+power mesh, the bench and the views, and neither did r08 to r10. A later RTL change needs a reason from a report, a
 review finding or a failing test. The outline at freeze is a die of 171.72
 by 114.48 um (19,658.5 um2) with a core of 167.62 by 110.16 um (18,464.6
 um2), filled to 56.0% by cells and macros at the floorplan. The locked limits
@@ -86,8 +88,8 @@ hold that die area as a goal, which the sign-off judges.
 
 `make` rebuilds the placed design from the committed files into `build/`.
 The main targets are `synth`, `floorplan`, `place`, `report`, `picture`,
-`cts`, `route`, `gds`, `views` (every hand-off view in `build/views`) and
-`check-views`, and `make signoff` runs the whole sign-off with both IR
+`cts`, `route`, `gds`, `views` (every hand-off view in `build/views`),
+`check-views` and `model-probe`, and `make signoff` runs the whole sign-off with both IR
 analyses at every bump placement beside it, the project's own clock and
 target checks on the final layout, and the views with their checks, which
 include the scan shift simulation. `make signoff SIGNOFF_FLAGS=--record`
