@@ -59,7 +59,9 @@ and 0.43% (shift, VSS, placement 3), 0 router violations, DRC and LVS clean.
 Worst paths
 -----------
 
-From the sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
+From the sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The
+report lists the worst path of each endpoint group, so the five setup paths
+in func are the worst of their groups.
 
 .. list-table::
    :header-rows: 1
@@ -68,22 +70,50 @@ From the sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
      - Slack (ps)
      - Start point
      - End point
+     - What limits it
    * - setup, func, SS
      - +26.8
      - ``u_control.u_counters.count[0]``
-     - ``u_control.u_counters.count[29]``, an event counter's ripple carry
+     - ``u_control.u_counters.count[29]``
+     - the ripple carry of a 32-bit event counter
    * - setup, func, SS
      - +38.1
      - ``vec_ready``
-     - the enable of ``u_dispatch.g_port[0].g_waiting[1].u_entry_gate``
+     - enable of ``u_dispatch.g_port[0].g_waiting[1].u_entry_gate``
+     - the 560 ps budget counts from the mean arrival, 317 ps, while the
+       clock gate's clock arrives at 175 ps, and two hold buffers on the
+       path add 64 ps
+   * - setup, func, SS
+     - +47.1
+     - ``u_control.u_counters.count[160]``
+     - ``u_control.u_counters.count[190]``
+     - the carry chain of the next counter
+   * - setup, func, SS
+     - +48.1
+     - ``vec_ready``
+     - enable of the same gate's clone in group 3
+     - as the second row
+   * - setup, func, SS
+     - +48.9
+     - ``u_control.u_counters.count[96]``
+     - ``u_control.u_counters.count[126]``
+     - the carry chain of a third counter
    * - setup, capture and shift, SS
      - +125.2
      - ``core_rst_n``
      - ``sp_result_ready``
-   * - hold, every mode, FF
+     - the 1.0 ns test budget at both ends leaves 0.5 ns of the
+       ``test_clk`` period for the combinational path from the reset port
+       through its buffer tree to the ready output
+   * - hold, func, capture and shift, FF
      - +4.7
      - ``u_dispatch.g_port[0].output_payload[262]``
      - scan input of ``u_dispatch.g_port[0].g_waiting[0].payload[271]``
+     - a scan hop between neighbouring flops, padded by hold repair to its
+       6 ps margin less the flat timing's difference
+
+The second worst hold path in every mode is another scan hop of the same
+port, +5.4 ps, into ``u_operand.operand_hold[0][7]``.
 
 Not run or not met
 ------------------
