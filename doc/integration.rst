@@ -33,10 +33,11 @@ from the build that was signed off.
        and compared with the routed database
    * - LEF
      - abstract with the cell size, each signal pin, the VDD and VSS pins
-       on the M9 straps, and obstructions on M1 to M9
+       on the M9 straps, and obstructions on M1 to M9 (see Abstract)
      - compared with the final DEF and GDS in cell size, in the name,
        direction, layer and box of each pin, in the supply pins and in the
-       obstructions
+       obstructions, which must cover all metal of the layout and, on M1 to
+       M7, the whole outline outside the pin access
    * - Liberty
      - timing models at SS and FF in functional mode, each written in a
        separate session and without the driving cell of the port budgets
@@ -79,13 +80,25 @@ The views leave out the following.
   on them are estimates, and the chip must merge the real memory layouts
   into their empty cells in the GDS.
 * The kit has one set of extraction rules, so one SPEF serves SS and FF.
-* The obstructions of the LEF follow the block's shapes and leave free
-  tracks between them on M2 to M7. The chip must keep its routing off the
-  block on M1 to M7, because the block's timing counts no wire above it.
+* The LEF gives no via access to a signal pin. Each pin is reached on its
+  own layer from outside the block edge (see Abstract).
 * The hand-off SDC carries no comments, so the reasons for its exceptions
   stand only in the project's constraints, which give one for each.
 * The netlist leaves out the physical cells (taps and fillers) and the
   supply connections, which the DEF and GDS hold.
+
+Abstract
+~~~~~~~~
+
+The obstructions of the LEF close M1 to M7 over the whole outline, because
+the block's timing counts no wire above it. Only the access of each signal
+pin is left open: the pin shape and a clearance of 0.072 µm around it, which
+is the spacing that the kit's technology LEF requires between a wire and
+metal wider than 24 nm on M4 and M5. Within that clearance the block's own
+wires are obstructed as drawn. A pin is therefore reached on its layer (M4 on
+the east and west edges, M5 on the north and south edges) by a wire that
+enters from outside the block edge. On M8 and M9 the obstructions cover the
+power mesh, whose M9 straps are the VDD and VSS pins.
 
 Timing model tolerance
 ~~~~~~~~~~~~~~~~~~~~~~

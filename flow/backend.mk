@@ -61,9 +61,14 @@ VIEW_MODES := func capture shift
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/solofra_isu_$(mode)_$(corner).sdc))
 VIEW_FILES := $(addprefix $(VIEWS)/solofra_isu,.gds .lef .v .spef _slow.lib _fast.lib _chains.txt) $(VIEW_SDC)
 $(BACKEND)/views.inputs: $(BACKEND)/11_final.odb flow/views.tcl $(BACKEND_COMMON)
-$(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(VIEWS)/solofra_isu.lef &: $(BACKEND)/views.inputs
+$(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(BACKEND)/abstract.lef &: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/slow.log,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+# the router's abstract leaves free tracks between the block's shapes, so M1 to M7 are closed
+# over the whole outline but for the pin access
+$(VIEWS)/solofra_isu.lef: $(BACKEND)/abstract.lef $(BACKEND)/11_final.gds flow/abstract.py
+	@mkdir -p $(VIEWS)
+	python3 flow/abstract.py $(BACKEND)/abstract.lef $(BACKEND)/11_final.gds $@
 $(VIEWS)/solofra_isu_fast.lib: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/fast.log,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)

@@ -3,10 +3,11 @@ import sys
 
 import klayout.db as db
 
+from abstract import CLOSED_LAYERS, PIN_CLEARANCE, STREAM_LAYERS, pin_access
+
 lef_file, def_file, gds_file = sys.argv[1:4]
 
-# stream layer of each metal in the kit; pin shapes are on datatype 251 and pin names on 2
-STREAM_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+# pin shapes are on datatype 251 and pin names on 2
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
 
@@ -189,6 +190,27 @@ for layer in sorted(used_layers):
     if not left.is_empty():
         where = left.bbox()
         fail(f"{layer}: {left.area() * layout.dbu ** 2:.3f} um2 of metal in the GDS outside the obstructions, within {where.to_dtype(layout.dbu)}")
+
+# closed layers: obstructions, pin shapes and pin access cover the outline, and within the
+# access only the block's own metal is obstructed, so that every pin can be reached from outside
+outline = lef_region([(0, 0, lef_size[0], lef_size[1])])
+for layer in CLOSED_LAYERS:
+    pins = []
+    for name, (direction, use, shapes) in sorted(lef_pins.items()):
+        for shape_layer, shape in sorted(shapes):
+            if shape_layer != layer or use in ("POWER", "GROUND"):
+                continue
+            if layer not in PIN_CLEARANCE:
+                fail(f"pin {name}: on {layer}, which has no pin clearance")
+                continue
+            pins.append(shape)
+    access = lef_region(pin_access(shape, layer, lef_size) for shape in pins)
+    obstructed = lef_region(obstructions.get(layer, []))
+    for part in (outline - obstructed - access).merged().each():
+        fail(f"{layer}: free of obstructions outside the pin access within {part.bbox().to_dtype(layout.dbu)}")
+    metal = stream_region(STREAM_LAYERS[layer], 0) - lef_region(pins)
+    for part in ((obstructed & access) - metal).merged().each():
+        fail(f"{layer}: obstruction without metal of the block in the access of a pin within {part.bbox().to_dtype(layout.dbu)}")
 
 print(f"lef: cell {macro}, {lef_size[0] / 1000} by {lef_size[1] / 1000} um, {len(lef_pins)} pins, "
       f"obstructions on {' '.join(sorted(obstructions))}, routed layers {' '.join(sorted(used_layers))}")

@@ -52,5 +52,5 @@ write_timing_model -library_name solofra_isu_$corner -cell_name solofra_isu $vie
 # the extraction rules have one corner, so one parasitics file serves both
 if {$corner eq "slow"} {
   write_spef $views/solofra_isu.spef
-  write_abstract_lef $views/solofra_isu.lef
+  write_abstract_lef $backend/abstract.lef
 }

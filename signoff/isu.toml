@@ -108,6 +108,13 @@ says = "lef: FAIL"
 needs = ["build/views/solofra_isu.lef", "build/views/solofra_isu.gds", "build/backend/11_final.def"]
 
 [[fault]]
+name = "opened_abstract_track"
+build = "python3 tests/faults/open_lef_track.py"
+command = "python3 flow/check_lef.py build/views/solofra_isu.lef build/backend/11_final.def build/views/solofra_isu.gds"
+says = "lef: FAIL"
+needs = ["build/views/solofra_isu.lef", "build/views/solofra_isu.gds", "build/backend/11_final.def"]
+
+[[fault]]
 name = "netlist_master_swapped"
 build = "python3 tests/faults/swap_netlist_master.py"
 command = "python3 flow/check_netlist.py build/views/solofra_isu.v signoff/isu.toml"
