@@ -2,7 +2,7 @@ BACKEND := build/backend
 VIEWS := build/views
 BACKEND_COMMON := flow/backend.tcl flow/common.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models model-probe signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
+.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models model-compare model-probe signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
 
 $(BACKEND)/%.inputs: FORCE
 	@mkdir -p $(BACKEND)
@@ -61,7 +61,7 @@ VIEW_MODES := func capture shift
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/solofra_isu_$(mode)_$(corner).sdc))
 VIEW_FILES := $(addprefix $(VIEWS)/solofra_isu,.gds .lef .v .spef _slow.lib _fast.lib _chains.txt) $(VIEW_SDC)
 $(BACKEND)/views.inputs: $(BACKEND)/11_final.odb flow/views.tcl $(BACKEND_COMMON)
-$(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(BACKEND)/abstract.lef &: $(BACKEND)/views.inputs
+$(BACKEND)/written_model_slow.lib $(VIEWS)/solofra_isu.spef $(BACKEND)/abstract.lef &: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/slow.log,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
 # the router's abstract leaves free tracks between the block's shapes, so M1 to M7 are closed
@@ -69,9 +69,17 @@ $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu.spef $(BACKEND)/abstract.lef 
 $(VIEWS)/solofra_isu.lef: $(BACKEND)/abstract.lef $(BACKEND)/11_final.gds flow/abstract.py
 	@mkdir -p $(VIEWS)
 	python3 flow/abstract.py $(BACKEND)/abstract.lef $(BACKEND)/11_final.gds $@
-$(VIEWS)/solofra_isu_fast.lib: $(BACKEND)/views.inputs
+$(BACKEND)/written_model_fast.lib: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/fast.log,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+
+# timing models measured with the timer, a session a corner
+$(BACKEND)/model.inputs: $(BACKEND)/11_final.odb flow/timing_model.tcl $(BACKEND_COMMON)
+$(BACKEND)/model_slow.tables $(BACKEND)/model_fast.tables: $(BACKEND)/model_%.tables: $(BACKEND)/model.inputs
+	$(call run_logged,$(BACKEND)/model_$*.log,MODEL_CORNER=$* MODEL_TABLES=$@ $(LAYOUT) flow/timing_model.tcl)
+$(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu_fast.lib: $(VIEWS)/solofra_isu_%.lib: $(BACKEND)/model_%.tables flow/timing_model.py
+	@mkdir -p $(VIEWS)
+	python3 flow/timing_model.py $< $@
 $(VIEW_SDC): $(VIEWS)/solofra_isu_%.sdc: $(BACKEND)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS)/sdc_$*.log,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT) flow/views.tcl)
@@ -98,7 +106,7 @@ views: $(VIEW_FILES) $(IR_REPORTS)
 # checks of the views, each on the files as they stand, so that every one runs whatever the
 # others gave
 VIEW_CHECKS := $(VIEWS)/check
-VIEW_TIMING = TIMING_CORNER=$(1) TIMING_DESIGN=$(2) TIMING_CONSTRAINTS=$(3) TIMING_OUTPUT=$(4).txt $(LAYOUT) flow/view_timing.tcl > $(4).log 2>&1
+VIEW_TIMING = TIMING_VIEWS=$(VIEWS) TIMING_CORNER=$(1) TIMING_DESIGN=$(2) TIMING_CONSTRAINTS=$(3) TIMING_OUTPUT=$(4).txt $(LAYOUT) flow/view_timing.tcl > $(4).log 2>&1
 
 check-lef:
 	@python3 flow/check_lef.py $(VIEWS)/solofra_isu.lef $(BACKEND)/11_final.def $(VIEWS)/solofra_isu.gds
@@ -130,6 +138,12 @@ check-models:
 	    $(call VIEW_TIMING,$$corner,$$design,$(VIEW_CHECKS)/boundary.sdc,$$result) || { tail -n 20 $$result.log; status=1; }; \
 	  done; \
 	  python3 flow/compare_timing.py model $$corner $(VIEW_CHECKS) $(VIEWS)/solofra_isu_func_$$corner.sdc || status=1; \
+	done; exit $$status
+
+# the measured models against the written ones, arc by arc at their common index points
+model-compare: $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu_fast.lib $(BACKEND)/written_model_slow.lib $(BACKEND)/written_model_fast.lib
+	@status=0; for corner in slow fast; do \
+	  python3 flow/compare_models.py $(BACKEND)/written_model_$$corner.lib $(VIEWS)/solofra_isu_$$corner.lib || status=1; \
 	done; exit $$status
 
 # the models' hold arcs at the AHB inputs, or at every data input, against the timer, under one
@@ -177,9 +191,10 @@ signoff-shift: $(BACKEND)/11_final.gds
 
 # the view files, which the sign-off's faults damage, then the whole sign-off with both IR
 # analyses at every bump placement beside it, the project's own clock measurement and targets on
-# the final layout, and the IR reports and checks of the views with the scan shift simulation;
-# each runs whatever the others gave. SIGNOFF_FLAGS passes --record after a change that moves the
-# figures, or --release for a release.
+# the final layout, the IR reports and checks of the views with the scan shift simulation, and
+# the measured timing models against the written ones; each runs whatever the others gave.
+# SIGNOFF_FLAGS passes --record after a change that moves the figures, or --release for a
+# release.
 SIGNOFF_FLAGS ?=
 signoff: gds view-files
 	@mkdir -p build/signoff; status=0; \
@@ -188,4 +203,5 @@ signoff: gds view-files
 	wait $$placements || status=1; cat build/signoff/ir-placements.log; \
 	( $(clock_report) ) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; exit $$status
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory model-compare || status=1; exit $$status

@@ -1,7 +1,7 @@
 source flow/backend.tcl
 
 set corner $::env(TIMING_CORNER)
-set views build/views
+set views $::env(TIMING_VIEWS)
 
 # the block from the netlist and parasitics of the views, or its timing model alone in a shell
 # with the same ports

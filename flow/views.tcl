@@ -33,7 +33,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# timing model, parasitics and abstract
+# written timing model, parasitics and abstract
 # one corner a session, since with both corners loaded the fast timing model takes the slow
 # corner's clock to output
 set corner $::env(VIEW_CORNER)
@@ -47,7 +47,10 @@ set ::timing_model_view 1
 read_sdc constraints/func.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_timing_model -library_name solofra_isu_$corner -cell_name solofra_isu $views/solofra_isu_$corner.lib
+# the hand-off model is measured by flow/timing_model.tcl, because this writer times the path
+# into the error response register shorter than its own timer does (run r11); its model stays
+# in the build to compare with (make model-compare)
+write_timing_model -library_name solofra_isu_$corner -cell_name solofra_isu $backend/written_model_$corner.lib
 
 # the extraction rules have one corner, so one parasitics file serves both
 if {$corner eq "slow"} {
