@@ -2,7 +2,7 @@ BACKEND := build/backend
 VIEWS := build/views
 BACKEND_COMMON := flow/backend.tcl flow/common.tcl tools/tools.mk $(CONSTRAINTS)
 
-.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models model-compare model-probe signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
+.PHONY: cts route gds images view-files views check-views check-lef check-netlist check-sdc check-models model-compare model-interpolation model-probe signoff signoff-shift clock-report bumps ir-placements check-final scan-sim-final
 
 $(BACKEND)/%.inputs: FORCE
 	@mkdir -p $(BACKEND)
@@ -144,6 +144,17 @@ check-models:
 model-compare: $(VIEWS)/solofra_isu_slow.lib $(VIEWS)/solofra_isu_fast.lib $(BACKEND)/written_model_slow.lib $(BACKEND)/written_model_fast.lib
 	@status=0; for corner in slow fast; do \
 	  python3 flow/compare_models.py $(BACKEND)/written_model_$$corner.lib $(VIEWS)/solofra_isu_$$corner.lib || status=1; \
+	done; exit $$status
+
+# interpolation error of the models' tables, from a second measurement at the points midway
+# between their index points
+MIDWAY_SLEWS := 2.5 7.5 15 30 60 120 240
+MIDWAY_LOADS := 0.5 1.75 3.75 7.5 15 30 60
+model-interpolation: $(BACKEND)/model_slow.tables $(BACKEND)/model_fast.tables
+	@status=0; for corner in slow fast; do \
+	  MODEL_CORNER=$$corner MODEL_SLEWS="$(MIDWAY_SLEWS)" MODEL_LOADS="$(MIDWAY_LOADS)" MODEL_TABLES=$(BACKEND)/model_$$corner.midway \
+	    $(LAYOUT) flow/timing_model.tcl > $(BACKEND)/model_$$corner.midway.log 2>&1 || { tail -n 20 $(BACKEND)/model_$$corner.midway.log; status=1; continue; }; \
+	  python3 flow/model_interpolation.py $(BACKEND)/model_$$corner.tables $(BACKEND)/model_$$corner.midway || status=1; \
 	done; exit $$status
 
 # the models' hold arcs at the AHB inputs, or at every data input, against the timer, under one

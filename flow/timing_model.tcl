@@ -15,9 +15,14 @@ read_sdc constraints/func.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # index points in ps and fF; 5 fF is the budgets' load, and the small slews that the chip's
-# drivers give lie close together
+# drivers give lie close together. a measurement of the interpolation error gives points of its
+# own, midway between these.
 set slews {0 5 10 20 40 80 160 320}
 set loads {0 1 2.5 5 10 20 40 80}
+if {[info exists ::env(MODEL_SLEWS)]} {
+  set slews $::env(MODEL_SLEWS)
+  set loads $::env(MODEL_LOADS)
+}
 
 set output [open $tables.new w]
 # the corner's buffer library gives the model its operating point
