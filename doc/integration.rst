@@ -39,8 +39,9 @@ from the build that was signed off.
        obstructions, which must cover all metal of the layout and, on M1 to
        M7, the whole outline outside the pin access
    * - Liberty
-     - timing models at SS and FF in functional mode, each written in a
-       separate session and without the driving cell of the port budgets
+     - timing models at SS and FF in functional mode, each measured on the
+       routed block in a separate session and without the driving cell of
+       the port budgets (see Timing models)
      - read back into the timer and compared at each port with the block's
        timing at that corner (see Timing model tolerance)
    * - netlist
@@ -69,10 +70,10 @@ from the build that was signed off.
 
 The views leave out the following.
 
-* The timing models leave out the exceptions that name an end point, which
-  are the bounds of the crossings between ``core_clk`` and ``fabric_clk``. A
-  port path under such a bound is timed in the model as an ordinary path
-  (see Timing model tolerance).
+* The timing models leave out the exceptions, which are the bounds of the
+  crossings between ``core_clk`` and ``fabric_clk`` and of the paths from
+  the resets and ``scan_in``. A port path under such a bound is timed in the
+  model as an ordinary path (see Timing model tolerance).
 * The timing models cover functional mode only. Capture and shift are timed
   from the netlist, SPEF and SDC.
 * The memories have typical timing views only, derated by 10% in the
@@ -100,6 +101,28 @@ the east and west edges, M5 on the north and south edges) by a wire that
 enters from outside the block edge. On M8 and M9 the obstructions cover the
 power mesh, whose M9 straps are the VDD and VSS pins.
 
+Timing models
+~~~~~~~~~~~~~
+
+Each model is measured on the routed block with the timer that the model
+check uses, under the functional constraints without clock uncertainty. The
+setup constraint of an input is the period less its setup slack, and the
+hold constraint its negated hold slack, with the data at the port and the
+clock edge at the clock port both at 0 ps. The tables run over clock and
+data slews of 0 to 320 ps and loads of 0 to 80 fF, and each input carries
+the capacitance range of its net, wire included. The clock to output arcs
+hold the block's late and early delays divided by the constraints' derate
+(1.05 late, 0.95 early), because the chip's timing derates a model's delay
+arcs again. Each clock pin carries the clock tree paths, the shortest pulse
+width and, for ``core_clk`` and ``fabric_clk``, the shortest period of the
+block's own paths. The resets and ``scan_in`` get the ordinary setup
+relation to each clock whose registers they reach, and ``scan_in`` its hold
+relation. The paths from the resets to ``ahb_hreadyout``, ``ahb_hresp`` and
+``sp_result_ready`` are combinational arcs.
+
+Read between the index points, the tables are off by at most 0.80 ps at SS
+and 0.51 ps at FF (run r12).
+
 Timing model tolerance
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -117,7 +140,8 @@ check measures that slope by a step of 10 fF on one port (1.59 ps/fF at SS and
 0.76 ps/fF at FF). Table interpolation adds a smaller part, which the check
 bounds by 1 ps. That figure is not derived: it is the largest gap seen with
 no driving cell (0.84 ps), rounded up. The tolerance at a port is therefore
-1 ps plus the slope times the port's capacitance.
+1 ps plus the slope times the port's capacitance. Outputs carry no pin
+capacitance in the models, so their tolerance is 1 ps.
 
 The clock ports and the 18 ports whose paths are bounded by
 ``set_max_delay -ignore_clock_latency`` (``core_rst_n``, ``fabric_rst_n`` and

@@ -140,6 +140,17 @@ the last recorded run stand in ``signoff.csv``.
      -
      -
      - `r11_model_writer`_
+   * - r12
+     - 550f351
+     - views of r10's layout with measured timing models and a closed
+       abstract: the model check passes at both corners
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r12_measured_models`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -152,3 +163,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r09_model_probe: r09_model_probe.rst
 .. _r10_release: r10_release.rst
 .. _r11_model_writer: r11_model_writer.rst
+.. _r12_measured_models: r12_measured_models.rst
