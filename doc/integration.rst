@@ -3,14 +3,14 @@ Solofra-ISU integration notes
 
 Solofra-ISU is the warp issue unit of a shader core, delivered as a hard
 block. A shader core holds four copies and the chip 384. This manual covers
-release 1.0 of the block (top module ``solofra_isu``), a flat ASAP7 layout of
+release 1.0.1 of the block (top module ``solofra_isu``), a flat ASAP7 layout of
 171.72 by 114.48 µm with pins on all four edges, one supply, and a power mesh
 on M8 and M9 that the chip's bumps land on. Its ports, payloads and registers
 are defined in the interface specification, and its architecture, sizes and
 margins in the specification.
 
-The figures in this manual come from run r10, the whole sign-off of a clean
-rebuild of commit 3b82c3c with the release bars.
+The figures in this manual come from run r13, the whole sign-off of a clean
+rebuild of commit e30eec7 with the release bars.
 
 Hand-off views
 --------------
@@ -64,7 +64,7 @@ from the build that was signed off.
      - read by the scan shift simulation of all chains on the final netlist
    * - IR reports
      - functional and shift analyses at the worst placement of each (5 and 3
-       in run r10), with a table of all eight placements
+       in run r13), with a table of all eight placements
      - written by the sign-off's IR runs, and ``make views`` fails without
        them
 
@@ -165,7 +165,7 @@ clock mux that passes the group's test clock while ``test_mode`` is high.
 ``test_clk`` clocks the stagger phase counter, and the four stagger gates
 derive the group clocks of capture and shift from it. The project's clock
 report measured these insertion delays from the port to the register clock
-pins on the final layout of run r10.
+pins on the final layout of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ Port timing
 A port budget is the part of the cycle that the shader core takes outside the
 block, on inputs and outputs alike. The budgets, which the table repeats from
 the specification, section Port budgets, count from the mean clock arrival at
-the block's port registers. In run r10 that arrival was 292.9 ps at SS and
+the block's port registers. In run r13 that arrival was 292.9 ps at SS and
 177.0 ps at FF for ``core_clk``, 98.1 and 59.3 ps for ``fabric_clk``, and
 321.6 and 187.4 ps for ``test_clk`` at the phase counter. Every port register
 lay within 29.0 ps of the mean of its clock.
@@ -216,7 +216,7 @@ The block's timing assumes that a ``BUFx4_ASAP7_75t_L`` of the kit drives
 each input and that each output drives 5 fF. Hold is checked with no delay
 outside the block, so the hold slack is what is left for the chip's clock skew
 against the mean arrival, beyond the chip's clock-to-output and wire delay. The
-table gives the worst slack in run r10 of the paths that start at the inputs
+table gives the worst slack in run r13 of the paths that start at the inputs
 and of those that end at the outputs of each interface.
 
 .. list-table::
@@ -277,7 +277,7 @@ interface specification, section Resets.
 
    * - Reset
      - Reset with it in the shader core
-     - Timing in functional mode (run r10)
+     - Timing in functional mode (run r13)
    * - ``core_rst_n``
      - decode, the operand collectors, the lanes and the scalar pipe
      - assertion reaches all core registers within one ``core_clk`` period,
@@ -295,7 +295,7 @@ Power and bumps
 ---------------
 
 The block has one supply, VDD and VSS, shared by its cells and memories, with
-no power domains. The power of each workload in run r10, at the typical
+no power domains. The power of each workload in run r13, at the typical
 corner with the activity of its testbench run, is as follows.
 
 .. list-table::
@@ -343,7 +343,7 @@ and dy at least 10.2 µm, only three columns and two rows of bumps lie over
 the core, three of them VDD, which is the worst case. Smaller offsets give 8,
 9 or 12 bumps. The IR analyses cover the worst case at both ends of its range
 in each direction and in both polarities, in eight placements. Both workloads
-met the limit at all of them in run r10.
+met the limit at all of them in run r13.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +422,7 @@ Scan
 
 The block has full scan in 16 chains, four in each stagger group, and
 ``scan_in[4g+3:4g]`` and ``scan_out[4g+3:4g]`` serve the chains of group g.
-In run r10 each chain holds 664 or 665 cells, and one lockup latch in group 0
+In run r13 each chain holds 664 or 665 cells, and one lockup latch in group 0
 joins the fabric tree to a core tree. The kit's scan flop has only an inverted
 output, so each cell holds the inverse of the one before it, as the chain
 description records.
@@ -436,7 +436,7 @@ in the interface specification, section Scan phase. A test runs as follows.
    at that edge and the next cycle is phase 0, so all copies of the block
    take the same phase.
 #. Shift with ``scan_en`` high. A load takes one shift of each group per cell
-   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r10.
+   of the longest chain, 665 shifts or 2,660 ``test_clk`` cycles in run r13.
 #. Capture by dropping ``scan_en`` in phase 3, and raise it again in a later
    phase 3.
 #. Return to functional mode through a reset of both domains, because a shift
@@ -448,28 +448,29 @@ functional mode and in shift. In capture it is timed with the 1.0 ns budget
 from any ``test_clk`` edge to the next edge of a group clock, one ``test_clk``
 period later, which covers a change in phase 3. Its tree of four buffer levels
 delays it by 245.1 to 419.8 ps at SS and 132.4 to 249.1 ps at FF, and in run
-r10 its worst setup slack is +622.3 ps at SS and its worst hold slack +47.3 ps
+r13 its worst setup slack is +622.3 ps at SS and its worst hold slack +47.3 ps
 at FF.
 
 Release status
 --------------
 
-Release 1.0 is commit 3b82c3c, which replaces the earlier candidate b12a992
-(run r07) with a layout whose hold repair leaves a margin. It is not signed
-off. Run r10, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of that commit, gave SIGNOFF FAIL, with 29 checks passed and faults failed on its one open item, which the release bars do not accept. The one open item is the faults
-check, where one planted fault cannot be judged, because its own check, the
-comparison of the timing models with the block, fails at ``ahb_hready``,
-``ahb_hsel`` and ``ahb_htrans[1]``. There the models are 4.3 ps (FF) and
-7.3 ps (SS) pessimistic in hold. The model writer times the path from these
-inputs into the error response register shorter than its own timer, while
-it agrees with the timer within 0.05 ps at every other data input (run
-r11). A model that is pessimistic costs the chip hold margin at those three
-inputs but hides no miss. The chip may take the hold requirement of these
-three inputs from the block's netlist and SPEF instead. Both IR analyses
-passed at all eight placements, and the clock report, the targets on the
-final layout, the checks of the other views and the scan shift simulation
-of all 16 chains from the views passed.
+Release 1.0.1 is commit e30eec7, and it is signed off. Run r13, a
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
+commit with an empty build folder, gave SIGNOFF PASS with 30 checks passed,
+and every check of the project passed: both IR analyses at all eight
+placements, the clock report, the targets on the final layout, the checks of
+every view, the five planted view faults and the scan shift simulation of all
+16 chains from the views. Its layout is byte for byte that of release 1.0.
+
+Release 1.0 (commit 3b82c3c, run r10) was not signed off. Its timing models,
+written by the router's own model writer, were 4.3 ps (FF) and 7.3 ps (SS)
+pessimistic in hold at ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans[1]``,
+because the writer times the path from these inputs into the error response
+register shorter than its own timer (run r11), so the model check and the
+fault that needs it failed. Release 1.0.1 measures the models with the timer
+instead (run r12) and closes M1 to M7 in the abstract. Its models agree with
+the block within 0.21 ps at those three inputs. Release 1.0's views should
+be replaced by those of release 1.0.1.
 
 Hold at FF is +4.7 ps inside the block, on a scan hop in group 2, after hold
 repair with a margin of 6 ps. The chip's flat timing, with its clock tree and

@@ -151,6 +151,17 @@ the last recorded run stand in ``signoff.csv``.
      -
      -
      - `r12_measured_models`_
+   * - r13
+     - e30eec7
+     - release run of release 1.0.1: whole sign-off of a clean rebuild with
+       the release bars, both IR analyses, views and their checks: PASS
+     - +26.8
+     - 0
+     - +4.7
+     - 0 after detailed routing (6 congested tiles, at most 1 over, at global route)
+     - 0 (router check and kit deck)
+     - 9,196 (routed)
+     - `r13_release`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -164,3 +175,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r10_release: r10_release.rst
 .. _r11_model_writer: r11_model_writer.rst
 .. _r12_measured_models: r12_measured_models.rst
+.. _r13_release: r13_release.rst

@@ -12,35 +12,40 @@ four of them and the chip 384.
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed design of runs r08 and r10 (die 171.7 by 114.5 um): the eight affine register
+*Routed design of runs r08, r10 and r13 (die 171.7 by 114.5 um): the eight affine register
 file banks in two columns with their pins facing inward, the instruction
 buffer at the north, signals on M1 to M7. Drawn by `flow/images.tcl` and
 reduced (`make doc/images/routed.png`).*
 
 ## Status
 
-Release 1.0 is commit 3b82c3c. It is **not signed off**: run r10, a
+Release 1.0.1 is commit e30eec7, and it is **signed off**. Run r13, a
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
-with an empty build folder, gives SIGNOFF FAIL, with 29 checks passed and faults failed on its one open item, which the release bars do not accept. Every check of the sign-off
-passed except faults, where one of the four planted view faults cannot be
-judged, because its own check fails on the clean views. That check compares
-the timing models with the block at every port, and the models are 4.3 ps
-(FF) and 7.3 ps (SS) pessimistic in hold at `ahb_hready`, `ahb_hsel` and
-`ahb_htrans[1]`, against a tolerance of 1.6 to 2.4 ps there. The model
-writer times the path from these inputs into the error response register
-7.4 ps (FF) and 13.8 ps (SS) shorter than its own timer, while it agrees with
-the timer within 0.05 ps at every other data input (run r11). That is a
-fault of the writer, and the design is not changed to suit it. Both rows stand in `signoff/pending`.
-Everything else that `make signoff` runs passes: both IR analyses at all
-eight bump placements, the clock report, the floorplan and scan targets on
-the final layout, the checks of the abstract, the netlist and the hand-off
-constraints, and the scan shift simulation of all 16 chains from the
-hand-off views. Hold repair now leaves a margin of 6 ps, which gave +4.7 ps
-at FF after routing (run r08; +1.8 ps in release candidate b12a992, run r07).
-The functional IR drop at placement 5 is 2.31% against 2.4%. The records in
-`runs/` give the causes and the figures.
+with an empty build folder, gives SIGNOFF PASS with 30 checks passed, and
+every check of the project that `make signoff` runs passes: both IR analyses
+at all eight bump placements, the clock report, the floorplan and scan
+targets on the final layout, the checks of the abstract, the netlist, the
+hand-off constraints and the timing models, and the scan shift simulation of
+all 16 chains from the hand-off views. Nothing is open, so there is no
+`signoff/pending` file.
 
-The figures below come from run r10 on commit 3b82c3c, except where a row
+Release 1.0 (commit 3b82c3c, run r10) was not signed off. Its timing models,
+written by the router's model writer, were 4.3 ps (FF) and 7.3 ps (SS)
+pessimistic in hold at `ahb_hready`, `ahb_hsel` and `ahb_htrans[1]`, because
+the writer times the path from these inputs into the error response register
+shorter than its own timer (run r11). The model check failed there, and so
+did the planted fault that needs it. Release 1.0.1 measures the models with
+the timer instead (run r12), which brings those three inputs within 0.21 ps
+of the block, and its abstract now closes M1 to M7 over the whole block but
+for the pin access. The layout is unchanged: the final DEF of r13 is byte for
+byte that of r08 and r10.
+
+The thinnest margins are hold at FF, +4.7 ps inside the block after hold
+repair with a 6 ps margin (run r08), which the chip's flat timing must
+confirm, and the functional IR drop at placement 5, 2.31% against 2.4%. The
+records in `runs/` give the causes and the figures.
+
+The figures below come from run r13 on commit e30eec7, except where a row
 names an earlier run (r01 at 332eb3b, r03 at 52d9608).
 
 | Target | Limit | Measured | Status |
@@ -65,7 +70,7 @@ names an earlier run (r01 at 332eb3b, r03 at 52d9608).
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equal to the sources (`make mutant-proofs`) | met |
 | Equivalence in CI | the last netlist of the CI flow proved | placed netlist proved through the global placement netlist | met |
-| Hand-off views | every view passes its check on one clean build | all but the timing models, 3 of 1,936 ports over their tolerance | open |
+| Hand-off views | every view passes its check on one clean build | all pass; the timing models within tolerance at all 1,936 compared ports (largest 9.0 ps of 30.2 allowed at SS), interpolation within 0.80 ps (r12); five planted view faults caught | met |
 
 The design is flat, so there is no hierarchy to time flat. The IR figures
 are estimates, since the memories have placeholder views. The analysis
@@ -78,7 +83,7 @@ so it overstates the memories' share.
 The RTL is frozen at commit 215c6a4, the last change to `rtl/`: the first
 whole sign-off (r04) called for no RTL change, and neither did r05 to r07,
 since their misses lay in the constraints, the scan enable buffering, the
-power mesh, the bench and the views, and neither did r08 to r10. A later RTL change needs a reason from a report, a
+power mesh, the bench and the views, and neither did r08 to r13. A later RTL change needs a reason from a report, a
 review finding or a failing test. The outline at freeze is a die of 171.72
 by 114.48 um (19,658.5 um2) with a core of 167.62 by 110.16 um (18,464.6
 um2), filled to 56.0% by cells and macros at the floorplan. The locked limits
@@ -89,7 +94,7 @@ hold that die area as a goal, which the sign-off judges.
 `make` rebuilds the placed design from the committed files into `build/`.
 The main targets are `synth`, `floorplan`, `place`, `report`, `picture`,
 `cts`, `route`, `gds`, `views` (every hand-off view in `build/views`),
-`check-views` and `model-probe`, and `make signoff` runs the whole sign-off with both IR
+`check-views`, `model-compare`, `model-interpolation` and `model-probe`, and `make signoff` runs the whole sign-off with both IR
 analyses at every bump placement beside it, the project's own clock and
 target checks on the final layout, and the views with their checks, which
 include the scan shift simulation. `make signoff SIGNOFF_FLAGS=--record`
@@ -106,8 +111,8 @@ runs the scan shift simulation and the mutant proofs, and runs the sign-off's fu
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis,
 layout, simulation and equivalence tools named in the Tools document in `tools/`,
-with OpenROAD, KLayout, Verilator and Yosys. Open items stand in
-`signoff/pending`.
+with OpenROAD, KLayout, Verilator and Yosys. Open items, when there are
+any, stand in `signoff/pending`.
 
 | Folder | Contents |
 |---|---|
@@ -117,6 +122,6 @@ with OpenROAD, KLayout, Verilator and Yosys. Open items stand in
 | `constraints/` | SDC for the `func`, `capture` and `shift` modes |
 | `flow/` | layout stages, hand-off views and the flow's own checks |
 | `tools/` | everything that names the installed tools |
-| `signoff/` | sign-off configuration, locked limits, bump feed points and open items |
+| `signoff/` | sign-off configuration, locked limits and bump feed points |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | the runs table, the sign-off record and a record of each run that decided something |
