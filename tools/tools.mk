@@ -22,7 +22,7 @@ run_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exi
 UNMATCHED_CONSTRAINT = '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
 
 # the installed commands the flow and its checks call
-REQUIRED_COMMANDS = gatesyn laypnr poppy eqcheck signoff openroad verilator yosys python3
+REQUIRED_COMMANDS = gatesyn laypnr poppy eqcheck signoff openroad verilator yosys z3 python3
 
 check-tools:
 	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; done
