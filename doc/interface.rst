@@ -466,14 +466,15 @@ OKAY response.
      - ``ID``
      - fabric
      - RO
-     - 0x4953_5501
-     - block identifier
+     - 0x4953_5502
+     - block identifier, revision 1.1 (see below)
    * - 0x004
      - ``CTRL``
      - core
      - RW
      - 0x0000_0003
-     - bit 0 steering enable, bit 1 detector enable; other bits read zero
+     - bit 0 steering enable, bit 1 detector enable, bit 2 ``freeze``
+       (revision 1.1); other bits read zero
    * - 0x010
      - ``ISSUE_COUNT``
      - core
@@ -526,6 +527,28 @@ OKAY response.
 An issue is counted in the cycle after the instruction is selected. The
 counters wrap at 2^32. A write loads the counter. A write and an event in
 the same core cycle leave the written value.
+
+The low byte of ``ID`` is the revision of the register map. It is 0x01 in
+release 1.0.1 (``ID`` 0x4953_5501) and 0x02 in revision 1.1, so software can
+tell whether ``CTRL[2]`` exists. Reserved ``CTRL`` bits must be written as
+zero (revision 1.1), since a one written to bit 2 freezes the counters.
+
+Counter freeze (revision 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL[2]`` (``freeze``) lets software read the eight counters as one
+consistent set. It is a core domain bit, reset to 0 by ``core_rst_n`` and
+left unchanged by ``fabric_rst_n``. While it is 1, no counter counts an
+event. A write still loads a counter, and a read returns its value.
+
+The ``CTRL`` write that sets or clears ``freeze`` is carried out in one core
+cycle, like every core register access. An event in that cycle is counted as
+the old value of the bit says, and events from the next core cycle on follow
+the new value. A typical sequence sets ``freeze``, reads the counters it
+needs, clears or writes any of them, and clears ``freeze``. Counters cleared
+together while frozen stay consistent with each other, for example
+``ISSUE_COUNT`` equals ``SCALAR_ISSUE_COUNT`` plus ``VECTOR_ISSUE_COUNT``
+at the next freeze.
 
 A core register access is carried to the core domain by a four-phase
 handshake and inserts wait states (``ahb_hreadyout`` low) until the core has
@@ -627,6 +650,9 @@ Meeting requests
        pending bit stays clear
    * - an AHB write of a counter and its event in one core cycle
      - the written value stands
+   * - a ``CTRL`` write that changes ``freeze`` and a counter event in one
+       core cycle (revision 1.1)
+     - the event is counted as the old value of ``freeze`` says
    * - an AHB access during a reset
      - see Resets
 
