@@ -74,6 +74,8 @@ doc/images/placed.png: $(BUILD)/7_placed.png
 
 # clock trees, routing, layout stream and the whole sign-off
 include flow/backend.mk
+include eco/source.mk
+include flow/eco.mk
 
 # checks for every landing
 check-design: $(BUILD)/7_placed.odb
@@ -137,7 +139,7 @@ ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs ci-sources
+CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs ci-sources ci-freeze
 
 ci:
 	@passed=0; failed=0; \

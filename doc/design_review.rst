@@ -217,3 +217,65 @@ A reading of the constraints and flow of run r05 found one more fault.
        tree as four balanced buffer levels.
      - capture timing at SS and FF, the clock report's scan enable lines
        (run r06), and the phase assertion of ``test=shift``
+
+Revision 1.1
+------------
+
+The plan of revision 1.1, the counter freeze bit as a functional ECO on
+release 1.0.1's routed database, was reviewed against the requirements, the
+plan and the released design. Software sequences, resets, scan and the
+ECO's budgets were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The freeze bit enters the next state of all 256 counter flops, so
+       copying the changed registers' cones from the new netlist brings in
+       every carry chain, the write mux and the address decode, about 1,000
+       cells added and as many removed against bounds of 50 and 10. It
+       places the release's worst setup path again from unsized cells and
+       duplicates the bank arbitration behind ``CONFLICT_COUNT``'s event.
+     - high
+     - The routed netlist is edited by a script: the freeze flop, a gate on
+       each counter's event net ahead of the counter's own loads, and cone
+       copies only for the freeze flop and the changed read data bits.
+     - run r14: ``cells_added``, ``cells_removed`` and ``cells_moved``
+       against their bounds, equivalence with the revision's netlist, and
+       setup at SS on the counter paths before and after
+   * - R2
+     - The bench writes 0xFFFF_FFFF to ``CTRL`` and expects 0x0000_0003,
+       but the revision sets ``freeze`` and reads 0x0000_0007. Release
+       software that writes ones to reserved bits would freeze the counters.
+     - medium
+     - The patch changes that expected value and the bench's ``CTRL`` mask
+       to bit 2. The interface specification says that reserved ``CTRL``
+       bits are written as zero.
+     - the patched bench's ``test=registers``, and the list of release tests
+       that the patch changes, with the reason for each (specification,
+       Revision 1.1)
+   * - R3
+     - A configuration includes the locked limits file of its own name, so
+       ``isu_freeze`` including the release's limits fails the lock check.
+     - medium
+     - ``signoff/isu_freeze.limits.toml`` holds the release's limits under
+       the revision's name. The ECO's own bounds stay in its configuration.
+     - ``signoff run signoff/isu_freeze.toml --only lock`` in CI
+   * - R4
+     - Routing the changed nets also moves neighbouring wires and clock
+       trunks. The worst hold path at FF (+4.7 ps, a scan hop in the vector
+       dispatch payload) is not on a changed net, so a few picoseconds of
+       trunk movement make it negative with no step to repair it.
+     - medium
+     - Every unchanged wire is kept: the changed nets are routed with all
+       other nets held as special wires, and their wires are spliced in.
+       Setup and hold are then repaired over the whole design with the
+       flow's 6 ps hold margin, and the added cells count in the bounds.
+     - run r14: hold at FF and SS in every mode, and ``nets_rerouted``
+       against its bound
