@@ -5,7 +5,7 @@ ECO_TREE := $(ECO_BUILD)/tree
 ECO_UNIT := u_control.
 RELEASE_DEF_SHA256 := 67a5dbf58d4d88ed9e35890928e9930d0266b580c01f577dc5356793ff3c8c1f
 
-.PHONY: eco-synth eco-layout eco-tree eco-views signoff-freeze
+.PHONY: eco-synth eco-layout eco-tree eco-views eco-paths signoff-freeze
 
 $(ECO_BUILD)/%.inputs: FORCE
 	@mkdir -p $(dir $@)
@@ -94,3 +94,8 @@ signoff-freeze: eco-views
 	$(ECO_MAKE) check-final || status=1; \
 	$(ECO_MAKE) check-views || status=1; \
 	$(ECO_MAKE) model-compare || status=1; exit $$status
+
+# worst setup and hold through the ECO's cells, in every mode at both corners
+eco-paths: $(ECO_LAYOUT)/4_final.odb
+	@$(LAYOUT) flow/eco_paths.tcl > $(ECO_LAYOUT)/paths.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/paths.log; exit 1; }; \
+	grep '^eco' $(ECO_LAYOUT)/paths.log

@@ -58,6 +58,16 @@ set moving {}
 dict for {name master} $masters_after {
   if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} { lappend moving $name }
 }
+# the repair's own buffers take the ECO's prefix, so that every added cell is found by its name
+set index 0
+foreach name $moving {
+  if {[dict exists $masters_before $name] || [string match eco_* $name] || [string match hold_eco_* $name]} continue
+  [$block findInst $name] rename eco_buffer_$index
+  set moving [lreplace $moving [lsearch -exact $moving $name] [lsearch -exact $moving $name] eco_buffer_$index]
+  incr index
+}
+set nets_after [connections]
+
 set changed_nets {}
 dict for {name pins} $nets_after {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend changed_nets $name }
