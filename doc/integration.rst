@@ -451,6 +451,33 @@ delays it by 245.1 to 419.8 ps at SS and 132.4 to 249.1 ps at FF, and in run
 r13 its worst setup slack is +622.3 ps at SS and its worst hold slack +47.3 ps
 at FF.
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the counter freeze bit, ``CTRL[2]``, and changes ``ID`` to
+0x4953_5502 (interface specification, Register map and Counter freeze). It
+is built as an ECO on release 1.0.1's routed layout, so that the chip can
+take it without a new floorplan or grid.
+
+For the chip the revision changes the following.
+
+* Software must write the reserved bits of ``CTRL`` as zero, since a one in
+  bit 2 now freezes the counters. It can read the revision from the low
+  byte of ``ID`` (0x01 for release 1.0.1, 0x02 for revision 1.1).
+* Every view is written again from the ECO's layout. ``make
+  signoff-freeze`` writes them into ``build/eco/tree/build/views``, under
+  the same names as the release's views, and checks them as ``make
+  signoff`` does for the release.
+* Chain 2 of group 0 ends in the freeze flop and holds 665 cells instead of
+  664, and its ``scan_out[2]`` has the opposite output parity. A load takes
+  665 shifts, as before.
+
+The following stay as they are: the ports and their pin shapes, layers and
+order, the outline, the power mesh on M8 and M9 and so the bump placements,
+the constraints of all three modes, the place of every release cell, and
+the clock tree, which gains the freeze flop as one sink. The sign-off of the
+revision checks each of these against the release's final layout.
+
 Release status
 --------------
 

@@ -65,19 +65,22 @@ $(ECO_LAYOUT)/4_final.odb $(ECO_LAYOUT)/4_final.def $(ECO_LAYOUT)/4_final.v &: $
 eco-layout: $(ECO_LAYOUT)/4_final.def
 
 # the release's view, check and IR targets run unchanged in a tree of the revision: the patched
-# sources, the project's scripts, the ECO's layout as the final one and its chain description
+# sources, the project's scripts, and copies of the ECO's layout as the final one and of its chain
+# description. make takes those copies as up to date (-o), which it does not pass on to a make
+# that a recipe calls, so the checks of the views are called one by one here; a make below them
+# would rebuild the whole layout from the patched sources.
 ECO_FINAL := build/backend/11_final.odb build/backend/11_final.def build/backend/11_final.v build/flow/scan_chains.txt
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) $(addprefix -o ,$(ECO_FINAL))
 $(ECO_LAYOUT)/tree.inputs: $(ECO_LAYOUT)/4_final.odb $(ECO_LAYOUT)/4_final.def $(ECO_LAYOUT)/4_final.v \
-  $(ECO_LAYOUT)/scan_chains.txt $(ECO_SOURCE)/design.json flow/eco.mk
+  $(ECO_LAYOUT)/scan_chains.txt $(BUILD)/1_floorplan.txt $(ECO_SOURCE)/design.json flow/eco.mk
 $(ECO_TREE)/build/backend/11_final.def: $(ECO_LAYOUT)/tree.inputs
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)/build/backend $(ECO_TREE)/build/flow
 	for path in Makefile flow constraints tools tests sim signoff eco design.json; do ln -s $(CURDIR)/$$path $(ECO_TREE)/$$path; done
 	for path in rtl tb model doc; do ln -s ../source/$$path $(ECO_TREE)/$$path; done
-	for suffix in odb def v; do ln -s ../../../layout/4_final.$$suffix $(ECO_TREE)/build/backend/11_final.$$suffix; done
-	ln -s ../../../layout/scan_chains.txt $(ECO_TREE)/build/flow/scan_chains.txt
-	ln -s ../../../../flow/1_floorplan.txt $(ECO_TREE)/build/flow/1_floorplan.txt
+	for suffix in odb def v; do cp $(ECO_LAYOUT)/4_final.$$suffix $(ECO_TREE)/build/backend/11_final.$$suffix; done
+	cp $(ECO_LAYOUT)/scan_chains.txt $(ECO_TREE)/build/flow/scan_chains.txt
+	cp $(BUILD)/1_floorplan.txt $(ECO_TREE)/build/flow/1_floorplan.txt
 eco-tree: $(ECO_TREE)/build/backend/11_final.def
 
 eco-views: eco-tree
@@ -92,7 +95,12 @@ signoff-freeze: eco-views
 	wait $$placements || status=1; cat build/signoff/freeze-ir-placements.log; \
 	$(ECO_MAKE) clock-report || status=1; \
 	$(ECO_MAKE) check-final || status=1; \
-	$(ECO_MAKE) check-views || status=1; \
+	$(ECO_MAKE) views || status=1; \
+	for check in check-lef check-netlist check-sdc check-models; do \
+	  $(ECO_MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	$(ECO_MAKE) scan-sim SCAN_NETLIST=build/views/solofra_isu.v SCAN_CHAINS=build/views/solofra_isu_chains.txt \
+	  || { echo "scan-sim-final: FAIL"; status=1; }; \
 	$(ECO_MAKE) model-compare || status=1; exit $$status
 
 # worst setup and hold through the ECO's cells, in every mode at both corners

@@ -139,21 +139,21 @@ name = "moved_abstract_pin"
 build = "cd build/eco/tree && python3 tests/faults/move_lef_pin.py"
 command = "cd build/eco/tree && python3 flow/check_lef.py build/views/solofra_isu.lef build/backend/11_final.def build/views/solofra_isu.gds"
 says = "lef: FAIL"
-needs = ["build/eco/tree/build/views/solofra_isu.lef", "build/eco/tree/build/views/solofra_isu.gds", "build/eco/tree/build/backend/11_final.def", "build/eco/layout/4_final.def"]
+needs = ["build/eco/tree/build/views/solofra_isu.lef", "build/eco/tree/build/views/solofra_isu.gds", "build/eco/tree/build/backend/11_final.def"]
 
 [[fault]]
 name = "opened_abstract_track"
 build = "cd build/eco/tree && python3 tests/faults/open_lef_track.py"
 command = "cd build/eco/tree && python3 flow/check_lef.py build/views/solofra_isu.lef build/backend/11_final.def build/views/solofra_isu.gds"
 says = "lef: FAIL"
-needs = ["build/eco/tree/build/views/solofra_isu.lef", "build/eco/tree/build/views/solofra_isu.gds", "build/eco/tree/build/backend/11_final.def", "build/eco/layout/4_final.def"]
+needs = ["build/eco/tree/build/views/solofra_isu.lef", "build/eco/tree/build/views/solofra_isu.gds", "build/eco/tree/build/backend/11_final.def"]
 
 [[fault]]
 name = "netlist_master_swapped"
 build = "cd build/eco/tree && python3 tests/faults/swap_netlist_master.py"
 command = "cd build/eco/tree && python3 flow/check_netlist.py build/views/solofra_isu.v signoff/isu.toml"
 says = "netlist: FAIL"
-needs = ["build/eco/tree/build/views/solofra_isu.v", "build/eco/tree/build/backend/11_final.def", "build/eco/layout/4_final.def"]
+needs = ["build/eco/tree/build/views/solofra_isu.v", "build/eco/tree/build/backend/11_final.def"]
 
 [[fault]]
 name = "model_setup_arc_late"
