@@ -333,8 +333,13 @@ for {set index 0} {$index < 16} {incr index} {
     } else {
       set out [output_port [[$inst getFirstOutput] getNet]]
       if {$out ne "scan_out\[$index\]"} { lappend faults "chain $index ends on $out" }
-      set other [lindex [lmap pin [$inst getITerms] { if {[$pin isInputSignal] && [$pin getNet] ne $net} { $pin getNet } else continue }] 0]
-      if {$other ne $test_mode_net && [port_behind $other] ne "test_mode"} { lappend faults "scan_out\[$index\] is not gated by test_mode" }
+      # the chain may reach the gate through buffers, so the gate passes if one of its inputs is test_mode
+      set gated 0
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        if {[$pin getNet] eq $test_mode_net || [port_behind [$pin getNet]] eq "test_mode"} { set gated 1 }
+      }
+      if {!$gated} { lappend faults "scan_out\[$index\] is not gated by test_mode" }
       break
     }
     if {$net eq "NULL" || $length > $scanned} {
