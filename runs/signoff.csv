@@ -19,3 +19,23 @@ isu,setup_slack_ns,0.026838
 isu,synth_cells,49730
 isu,timed_endpoints,79236
 isu,wire_length_um,493326
+isu_freeze,bench_cycles,3950
+isu_freeze,bench_dispatch_latency_cycles,3
+isu_freeze,bench_issue_per_kcycle,1000
+isu_freeze,bench_scalar_issue_per_kcycle,1000
+isu_freeze,bench_shift_window_end_ns,9820
+isu_freeze,bench_shift_window_start_ns,7820
+isu_freeze,bench_writeback_per_kcycle,1000
+isu_freeze,cell_area_um2,9198.55
+isu_freeze,core_area_um2,18464.6
+isu_freeze,die_area_um2,19658.5
+isu_freeze,excepted_endpoints,11540
+isu_freeze,exceptions,14
+isu_freeze,hold_slack_ns,0.005395
+isu_freeze,max_delays_ns,3.611
+isu_freeze,period_ns,1.111
+isu_freeze,power_mw,53.2094
+isu_freeze,setup_slack_ns,0.025095
+isu_freeze,synth_cells,49651
+isu_freeze,timed_endpoints,79243
+isu_freeze,wire_length_um,494267
