@@ -162,6 +162,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,196 (routed)
      - `r13_release`_
+   * - r14
+     - bc6dfd5
+     - revision 1.1: ECO on r13's layout, whole sign-off of ``isu_freeze``
+       with every project check: PASS; 39 cells added, 7 removed, 113 nets
+       rerouted
+     - +25.1
+     - 0
+     - +5.4
+     -
+     - 0 (router check and kit deck)
+     - 9,199 (routed)
+     - `r14_freeze_eco`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -176,3 +188,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r11_model_writer: r11_model_writer.rst
 .. _r12_measured_models: r12_measured_models.rst
 .. _r13_release: r13_release.rst
+.. _r14_freeze_eco: r14_freeze_eco.rst
