@@ -10,7 +10,8 @@ are defined in the interface specification, and its architecture, sizes and
 margins in the specification.
 
 The figures in this manual come from run r13, the whole sign-off of a clean
-rebuild of commit e30eec7 with the release bars.
+rebuild of commit e30eec7 with the release bars. Revision 1.1, an ECO on that
+layout, is described in its own section, with figures from run r15.
 
 Hand-off views
 --------------
@@ -472,6 +473,13 @@ For the chip the revision changes the following.
   664, and its ``scan_out[2]`` has the opposite output parity. A load takes
   665 shifts, as before.
 
+In run r15 the revision's sign-off timing is +25.1 ps setup in func and
++81.8 ps in capture and shift at SS, and +5.4 ps hold at FF in every mode.
+The capture and shift figure is 43.4 ps below the release's, on the path
+from ``core_rst_n`` to ``sp_result_ready``, whose budget of 1.0 ns it still
+meets. The IR drops, the clock latencies and the timing models are within a
+few tenths of the release's.
+
 The following stay as they are: the ports and their pin shapes, layers and
 order, the outline, the power mesh on M8 and M9 and so the bump placements,
 the constraints of all three modes, the place of every release cell, and
@@ -480,6 +488,12 @@ revision checks each of these against the release's final layout.
 
 Release status
 --------------
+
+Revision 1.1 is commit 5fbd9eb, and it is signed off. Run r15, a ``make
+signoff-freeze SIGNOFF_FLAGS=--release`` from a clean checkout of that commit
+with an empty build folder, rebuilt release 1.0.1's layout with its final
+DEF unchanged, ran the ECO and gave SIGNOFF PASS for ``isu_freeze``, and
+every check of the project passed on the ECO's layout.
 
 Release 1.0.1 is commit e30eec7, and it is signed off. Run r13, a
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that

@@ -174,6 +174,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,199 (routed)
      - `r14_freeze_eco`_
+   * - r15
+     - 5fbd9eb
+     - release run of revision 1.1: clean rebuild of the release layout and
+       the ECO, whole sign-off of ``isu_freeze`` with the release bars, both
+       IR analyses, views and their checks: PASS
+     - +25.1
+     - 0
+     - +5.4
+     -
+     - 0 (router check and kit deck)
+     - 9,199 (routed)
+     - `r15_freeze_release`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -189,3 +201,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r12_measured_models: r12_measured_models.rst
 .. _r13_release: r13_release.rst
 .. _r14_freeze_eco: r14_freeze_eco.rst
+.. _r15_freeze_release: r15_freeze_release.rst
