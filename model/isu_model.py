@@ -239,6 +239,86 @@ def earliest_dispatch(commit_cycle):
     return commit_cycle + SELECT_TO_PORT
 
 
+# control registers
+
+IDENTIFIER = 0x4953_5502
+ADDRESS_ID = 0x000
+ADDRESS_CONTROL = 0x004
+ADDRESS_COUNTERS = 0x010
+CONTROL_RESET = 0x0000_0003
+CONTROL_BITS = 0x0000_0007
+STEER_ENABLE = 0x1
+DETECT_ENABLE = 0x2
+FREEZE = 0x4
+
+COUNTERS = ("ISSUE_COUNT", "SCALAR_ISSUE_COUNT", "VECTOR_ISSUE_COUNT", "WRITEBACK_COUNT", "UNIFORM_COUNT", "AFFINE_COUNT",
+            "CONFLICT_COUNT", "SCALAR_RESULT_COUNT")
+
+
+def register_map_revision(identifier=IDENTIFIER):
+    return identifier & 0xFF
+
+
+class ControlRegisters:
+    def __init__(self):
+        self.control = CONTROL_RESET
+        self.counts = [0] * len(COUNTERS)
+
+    def reset_core(self):
+        self.control = CONTROL_RESET
+        self.counts = [0] * len(COUNTERS)
+
+    def reset_fabric(self):
+        # every register but ID is in the core domain
+        pass
+
+    @property
+    def steering_enable(self):
+        return bool(self.control & STEER_ENABLE)
+
+    @property
+    def detector_enable(self):
+        return bool(self.control & DETECT_ENABLE)
+
+    @property
+    def frozen(self):
+        return bool(self.control & FREEZE)
+
+    def read(self, address):
+        word = address & ~0x3
+        if word == ADDRESS_ID:
+            return IDENTIFIER
+        if word == ADDRESS_CONTROL:
+            return self.control
+        index = (word - ADDRESS_COUNTERS) // 4
+        if word >= ADDRESS_COUNTERS and index < len(COUNTERS):
+            return self.counts[index]
+        return 0
+
+    def cycle(self, events=(), write=None):
+        """One core cycle with the counter events of the cycle, by index, and at most one register write (address, value).
+
+        An event counts as the freeze bit was before a CTRL write in the same cycle, and a counter written in the cycle of
+        its event keeps the written value.
+        """
+        frozen = self.frozen
+        written = None
+        if write is not None:
+            address, value = write
+            word = address & ~0x3
+            index = (word - ADDRESS_COUNTERS) // 4
+            if word == ADDRESS_CONTROL:
+                self.control = value & CONTROL_BITS
+            elif word >= ADDRESS_COUNTERS and index < len(COUNTERS):
+                self.counts[index] = value & WORD
+                written = index
+        if frozen:
+            return
+        for index in set(events):
+            if index != written:
+                self.counts[index] = (self.counts[index] + 1) & WORD
+
+
 # transaction-level issue
 
 @dataclass

@@ -22,7 +22,7 @@ module isu_ahb_slave (
   input  logic        core_reset
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4953_5501;
+  localparam logic [31:0] IDENTIFIER = 32'h4953_5502;
 
   typedef enum logic [1:0] {
     STATE_IDLE,

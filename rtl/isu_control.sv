@@ -40,6 +40,7 @@ module isu_control (
   logic             request_seen;
   logic             access;
   logic             control_write;
+  logic             counter_freeze;
   logic [7:0]       event_pulse;
   logic [7:0]       counter_write;
   logic [7:0][31:0] count;
@@ -96,15 +97,17 @@ module isu_control (
     if (core_reset) begin
       steer_enable <= 1'b1;
       detect_enable <= 1'b1;
+      counter_freeze <= 1'b0;
     end
     else if (control_write) begin
       steer_enable <= request_write_data[0];
       detect_enable <= request_write_data[1];
+      counter_freeze <= request_write_data[2];
     end
   end
 
-  // event counters
-  assign event_pulse = {ev_scalar_result, ev_conflict, ev_affine, ev_uniform, ev_writeback, ev_vector_issue, ev_scalar_issue, ev_issue};
+  // event counters, held while frozen
+  assign event_pulse = {ev_scalar_result, ev_conflict, ev_affine, ev_uniform, ev_writeback, ev_vector_issue, ev_scalar_issue, ev_issue} & {8{!counter_freeze}};
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -125,7 +128,7 @@ module isu_control (
   always_comb begin
     register_value = 32'd0;
     if (request_address == CONTROL_ADDRESS) begin
-      register_value = {30'd0, detect_enable, steer_enable};
+      register_value = {29'd0, counter_freeze, detect_enable, steer_enable};
     end
     for (int i = 0; i < 8; i++) begin
       if (request_address == COUNTER_ADDRESS + 4'(i)) begin
