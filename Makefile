@@ -74,8 +74,6 @@ doc/images/placed.png: $(BUILD)/7_placed.png
 
 # clock trees, routing, layout stream and the whole sign-off
 include flow/backend.mk
-include eco/source.mk
-include flow/eco.mk
 
 # checks for every landing
 check-design: $(BUILD)/7_placed.odb
@@ -139,7 +137,7 @@ ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs ci-sources ci-freeze
+CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs ci-sources
 
 ci:
 	@passed=0; failed=0; \
