@@ -16,6 +16,16 @@ synth = "build/flow/synth.v"
 def = "build/backend/11_final.def"
 gds = "build/backend/11_final.gds"
 
+# revision 1.2: functional workload power, 1.4 mW below revision 1.1's 53.2 mW, with the
+# release's setup margin at SS kept in every mode
+[[goal]]
+figure = "power_mw"
+max = 51.8
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
