@@ -200,19 +200,41 @@ ir-placements: $(IR_RUNS)
 signoff-shift: $(BACKEND)/11_final.gds
 	signoff run signoff/isu.toml -D variant=shift --only power,ir --out build/signoff/isu-shift
 
-# the view files, which the sign-off's faults damage, then the whole sign-off with both IR
-# analyses at every bump placement beside it, the project's own clock measurement and targets on
-# the final layout, the IR reports and checks of the views with the scan shift simulation, and
-# the measured timing models against the written ones; each runs whatever the others gave.
-# SIGNOFF_FLAGS passes --record after a change that moves the figures, or --release for a
-# release.
+# the view files, which the sign-off's faults damage, then the whole sign-off, both IR analyses
+# at every bump placement, the project's own clock measurement and targets on the final layout,
+# the IR reports and checks of the views with the scan shift simulation, and the measured timing
+# models against the written ones; each runs whatever the others gave. SIGNOFF_FLAGS passes
+# --record after a change that moves the figures, or --release for a release.
+# memory: the sign-off alone peaks at about 30 GB of the machine's 48, and with the IR runs beside
+# it the kernel ended it once, so the IR runs follow it, IR_JOBS at a time (about 4 GB each).
+# the memory in use on the machine is sampled every 10 s into build/signoff/memory.log.
 SIGNOFF_FLAGS ?=
+IR_JOBS ?= 3
+MEMORY_LOG := build/signoff/memory.log
 signoff: gds view-files
 	@mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory -k -j 3 ir-placements > build/signoff/ir-placements.log 2>&1 & placements=$$!; \
+	while :; do echo "$$(date +%s) $$(awk '/^MemTotal/ { total = $$2 } /^MemAvailable/ { free = $$2 } END { print int((total - free) / 1024) }' /proc/meminfo)"; sleep 10; done > $(MEMORY_LOG) & sampler=$$!; \
 	signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
-	wait $$placements || status=1; cat build/signoff/ir-placements.log; \
+	$(MAKE) --no-print-directory -k -j $(IR_JOBS) ir-placements > build/signoff/ir-placements.log 2>&1 || status=1; \
+	cat build/signoff/ir-placements.log; \
 	( $(clock_report) ) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory model-compare || status=1; exit $$status
+	$(MAKE) --no-print-directory model-compare || status=1; \
+	kill $$sampler; \
+	awk '{ if ($$2 > peak) peak = $$2 } END { printf "memory in use: peak %d MB over %d samples\n", peak, NR }' $(MEMORY_LOG); \
+	exit $$status
+
+# power by part and by unit of a sign-off run, and against an earlier run where POWER_BEFORE
+# and POWER_BEFORE_NETLIST name one
+POWER_RUN ?= build/signoff/isu
+POWER_NETLIST ?= $(BACKEND)/11_final.v
+POWER_CONFIG ?= signoff/power-func.toml
+POWER_BEFORE ?=
+POWER_BEFORE_NETLIST ?=
+.PHONY: power-report
+power-report:
+	@mkdir -p build/power
+	python3 flow/power_report.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) --config $(POWER_CONFIG) \
+	  $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/power/instances.tsv $(POWER_BEFORE_NETLIST)) \
+	  --output build/power/$(notdir $(POWER_RUN)).rst
