@@ -137,7 +137,7 @@ ci-sources:
 	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs ci-sources
+CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs power-proofs ci-sources
 
 ci:
 	@passed=0; failed=0; \
@@ -146,3 +146,10 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci $$step: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# revision 1.2's scoreboard and counter clock gates against the next state of the registers
+# behind them, the fill lookup against revision 1.1's scoreboard, and the grant as that proof
+# takes it from the select. each proof also runs on a bad input of its own, which must fail.
+.PHONY: power-proofs
+power-proofs:
+	python3 tests/proofs/power_proofs.py build/power_proofs

@@ -3,6 +3,7 @@ module isu_control (
   input  logic        fabric_reset,
   input  logic        core_clock,
   input  logic        core_reset,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -118,6 +119,7 @@ module isu_control (
   isu_counters u_counters (
     .clock        (core_clock),
     .reset        (core_reset),
+    .scan_en      (scan_en),
     .event_pulse  (event_pulse),
     .write_enable (counter_write),
     .write_data   (request_write_data),

@@ -1,25 +1,39 @@
 module isu_counters (
   input  logic             clock,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic [7:0]       event_pulse,
   input  logic [7:0]       write_enable,
   input  logic [31:0]      write_data,
   output logic [7:0][31:0] count
 );
 
-  // a write in the cycle of an event leaves the written value
-  always_ff @(posedge clock) begin
-    for (int i = 0; i < 8; i++) begin
+  for (genvar i = 0; i < 8; i++) begin : g_counter
+    logic        counter_clock;
+    logic [31:0] value;
+
+    // own gate for each counter: all 256 counter flops clocked every cycle in the power report
+    isu_clock_gate u_counter_gate (
+      .clock       (clock),
+      .enable      (reset | write_enable[i] | event_pulse[i]),
+      .test_enable (scan_en),
+      .gated_clock (counter_clock)
+    );
+
+    // a write in the cycle of an event leaves the written value
+    always_ff @(posedge counter_clock) begin
       if (reset) begin
-        count[i] <= 32'd0;
+        value <= 32'd0;
       end
       else if (write_enable[i]) begin
-        count[i] <= write_data;
+        value <= write_data;
       end
       else if (event_pulse[i]) begin
-        count[i] <= count[i] + 32'd1;
+        value <= value + 32'd1;
       end
     end
+
+    assign count[i] = value;
   end
 
 endmodule
