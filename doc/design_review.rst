@@ -266,7 +266,8 @@ ECO's budgets were worked through it.
      - medium
      - ``signoff/isu_freeze.limits.toml`` holds the release's limits under
        the revision's name. The ECO's own bounds stay in its configuration.
-     - ``signoff run signoff/isu_freeze.toml --only lock`` in CI
+     - ``signoff run signoff/isu_freeze.toml --only lock`` in CI, up to
+       commit 24406da
    * - R4
      - Routing the changed nets also moves neighbouring wires and clock
        trunks. The worst hold path at FF (+4.7 ps, a scan hop in the vector
