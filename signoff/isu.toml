@@ -46,6 +46,12 @@ model = ["sim/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# scoreboard rows, fill lookups, resets and counters around a grant, at the ports
+[[extra_bench]]
+top = "isu_hazard_tb"
+files = ["tb/isu_tb_pkg.sv", "tb/isu_tb_ahb.sv", "tests/bench/isu_hazard_tb.sv"]
+plusargs = ["+test=row", "+test=fill", "+test=reset", "+test=counters"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
