@@ -15,15 +15,18 @@ $(BACKEND)/8_cts.odb: $(BACKEND)/cts.inputs
 	$(call run_logged,$(BACKEND)/cts.log,$(LAYOUT) flow/cts.tcl)
 cts: $(BACKEND)/8_cts.odb
 
-# global route, detailed route, fill
+# global route, detailed route, power recovery, fill
 $(BACKEND)/route.inputs: $(BACKEND)/8_cts.odb flow/route.tcl $(BACKEND_COMMON)
 $(BACKEND)/detail_route.inputs: $(BACKEND)/9_global.odb flow/detail_route.tcl $(BACKEND_COMMON)
-$(BACKEND)/finish.inputs: $(BACKEND)/10_routed.odb flow/finish.tcl $(BACKEND_COMMON)
+$(BACKEND)/recover.inputs: $(BACKEND)/10_routed.odb flow/recover.tcl $(BACKEND_COMMON)
+$(BACKEND)/finish.inputs: $(BACKEND)/10_2_recovered.odb flow/finish.tcl $(BACKEND_COMMON)
 
 $(BACKEND)/9_global.odb: $(BACKEND)/route.inputs
 	$(call run_logged,$(BACKEND)/route.log,$(LAYOUT) flow/route.tcl)
 $(BACKEND)/10_routed.odb: $(BACKEND)/detail_route.inputs
 	$(call run_logged,$(BACKEND)/detail_route.log,$(LAYOUT) flow/detail_route.tcl)
+$(BACKEND)/10_2_recovered.odb: $(BACKEND)/recover.inputs
+	$(call run_logged,$(BACKEND)/recover.log,$(LAYOUT) flow/recover.tcl)
 $(BACKEND)/11_final.odb $(BACKEND)/11_final.def $(BACKEND)/11_final.v &: $(BACKEND)/finish.inputs
 	$(call run_logged,$(BACKEND)/finish.log,$(LAYOUT) flow/finish.tcl)
 route: $(BACKEND)/11_final.def

@@ -276,8 +276,8 @@ puts "trunks: [llength $trunk_cells] buffers"
 # trees
 # the limit on skew keeps the builder from spending skew on timing, which the scan hops of
 # one group cannot take at the fast corner
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30
 
 # memories on the tree
 # each memory gets a leaf buffer of its own beside its clock pin, fed from the level above the
@@ -338,6 +338,53 @@ foreach memory [lsort -unique [lmap pair $memory_clocks {[lindex $pair 0] getIns
     -location [list [expr {$x + $side}] $y] -buffer_name memory_clock -net_name memory_clock
   puts [format "memory %s clocked beside its pin, fed %.1f um from leaf %s" [$memory getName] $best [$leaf getName]]
 }
+detailed_placement
+
+# leaf buffers
+# the builder gives most leaves its largest buffer, whose own power is spent on clusters that a
+# smaller one drives as well. each leaf that drives only clock pins of registers and clock gates
+# takes the smallest of the tree's buffers whose edge at those pins stays within 40 ps at the slow
+# corner, about 30 ps at the typical one, where sign-off allows a register clock pin 60. the
+# trunks, the levels above the leaves and the memories' buffers keep their cells.
+set clock_slew_target 40
+proc leaf_buffer {inst} {
+  if {[$inst isDoNotTouch] || [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [[$iterm getMTerm] getSigType] ne "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+# the timer's worst slew over both corners is the slow corner's
+proc clock_pin_slew {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set leaf_sizes [dict create]
+set leaves_over 0
+foreach inst [$block getInsts] {
+  if {![leaf_buffer $inst]} continue
+  set cell [get_cells [$inst getName]]
+  set before [[$inst getMaster] getName]
+  foreach size $clock_buffers {
+    replace_cell $cell $size
+    if {[clock_pin_slew $cell] <= $clock_slew_target} break
+  }
+  if {[clock_pin_slew $cell] > $clock_slew_target} { incr leaves_over }
+  dict incr leaf_sizes "$before to $size"
+}
+dict for {change count} $leaf_sizes { puts "leaf buffers $change: $count" }
+puts "leaf buffers over $clock_slew_target ps at the largest size: $leaves_over"
 detailed_placement
 
 save_backend_stage 8_1_tree

@@ -1,5 +1,5 @@
 source flow/backend.tcl
-open_backend_stage $backend/10_routed.odb
+open_backend_stage $backend/10_2_recovered.odb
 
 # fill
 # plain fillers only, since decap cells placed after routing can break spacing to the wires
