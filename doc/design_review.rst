@@ -280,3 +280,52 @@ ECO's budgets were worked through it.
        flow's 6 ps hold margin, and the added cells count in the bounds.
      - run r14: hold at FF and SS in every mode, and ``nets_rerouted``
        against its bound
+
+Revision 1.2
+------------
+
+The plan of revision 1.2, a power recovery of the functional workload built
+from the sources, was reviewed against the requirements, the plan, the
+released design and revision 1.1's sign-off reports. The scoreboard and
+counter gates, resets, scan, the clock tree change and the power target were
+worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The grant reaches the scoreboard row flops with +59.5 ps at SS in
+       revision 1.1. A row's clock gate sees the edge about 94 ps before its
+       flops and needs 55.4 ps of setup against 16.6 ps at a flop, so an
+       exact enable built from the grant misses by about 50 ps. Without the
+       scoreboard rows (about 1.3 mW) the counter gates and leaf sizing
+       reach about 0.5 of the 1.4 mW needed.
+     - high
+     - The pending bit is set in the cycle after the grant, from a
+       registered copy of the grant's warp, destination and valid bit, so
+       every term of the row enable starts at a register. The fill lookup
+       takes a bypass term for the destination that waits for its set.
+     - ``make power-proofs`` (``row_gate``, ``scoreboard_lookup``,
+       ``counter_gate``, ``select_grant``), the locked bench, the second
+       bench's ``test=row`` and ``test=fill``, and the run record's setup
+       slack of the row gate enables at SS
+   * - P2
+     - Found while writing the RTL. With the set moved to the cycle after
+       the grant and winning over a commit, a commit of the same register in
+       that cycle leaves the bit pending, where revision 1.1 had set it at
+       the grant and cleared it with that commit. The interface lets a
+       writeback name a register with no result pending, so the fill
+       lookup could differ from revision 1.1's.
+     - low
+     - A commit of the register being set wins in the cycle of the set. A
+       commit in the grant's own cycle acts first and the set follows, as
+       before.
+     - ``make power-proofs`` (``scoreboard_lookup``, which needs no
+       assumption on commits; the set-wins order fails a bounded check at
+       step 3)
