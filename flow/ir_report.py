@@ -9,6 +9,8 @@ from pathlib import Path
 configuration, runs, views = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
 PLACEMENTS = range(1, 9)
 TITLES = {"func": "functional peak workload", "shift": "staggered scan shift"}
+# revision 1.2 lowers the functional power and must not raise the shift power above revision 1.1's
+SHIFT_POWER_MW = 10.3
 
 with open(configuration, "rb") as handle:
     layout = tomllib.load(handle)["files"]["def"]
@@ -24,9 +26,11 @@ def placement_line(number):
 
 
 failed = False
+shift_power_failed = False
 for variant, title in TITLES.items():
     rows = []
     totals = {}
+    powers = {}
     for number in PLACEMENTS:
         report_file = runs / f"isu-ir-{variant}-{number}" / "report.json"
         if not report_file.exists():
@@ -50,6 +54,9 @@ for variant, title in TITLES.items():
         if not total:
             sys.exit(f"ir report: FAIL, {report_file} has no total power")
         totals[number] = total[0]
+        if "power_mw" not in report.get("figures", {}):
+            sys.exit(f"ir report: FAIL, {report_file} has no power_mw figure")
+        powers[number] = report["figures"]["power_mw"]
         rows.append((number, drops, report, report_file.parent))
         failed |= any(drop[4] != "pass" for drop in drops.values())
 
@@ -78,6 +85,13 @@ for variant, title in TITLES.items():
     for rail in ("VDD", "VSS"):
         shutil.copyfile(folder / "ir" / f"{rail}.voltage.csv", views / f"solofra_isu_ir_{variant}_{rail}.csv")
     print(f"ir report {variant}: worst placement {number}, VDD {drops['VDD'][0]:.3f} %, VSS {drops['VSS'][0]:.3f} %")
+    if variant == "shift":
+        shift_power = max(powers.values())
+        print(f"shift power: {shift_power:.3f} mW, at most {SHIFT_POWER_MW}")
+        if shift_power > SHIFT_POWER_MW:
+            shift_power_failed = True
 
 if failed:
     print("ir report: a placement misses the limit, see the tables")
+if shift_power_failed:
+    sys.exit(f"ir report: FAIL, the shift workload takes more than {SHIFT_POWER_MW} mW")
