@@ -241,3 +241,9 @@ power-report:
 	python3 flow/power_report.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) --config $(POWER_CONFIG) \
 	  $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/power/instances.tsv $(POWER_BEFORE_NETLIST)) \
 	  --output build/power/$(notdir $(POWER_RUN)).rst
+
+# setup slack at SS of the enables of the scoreboard row and counter clock gates
+.PHONY: gate-slack
+gate-slack: $(BACKEND)/11_final.odb
+	@$(LAYOUT) flow/gate_slack.tcl > $(BACKEND)/gate_slack.log 2>&1; status=$$?; \
+	grep '^gate slack' $(BACKEND)/gate_slack.log || tail -n 20 $(BACKEND)/gate_slack.log; exit $$status
