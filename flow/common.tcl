@@ -4,6 +4,7 @@ set build build/flow
 set top solofra_isu
 
 set_thread_count 8
+source tools/layout_hooks.tcl
 
 # the cells that synthesis leaves out
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

@@ -8,7 +8,7 @@ detailed_route -output_drc $backend/10_route_drc.rpt -bottom_routing_layer [lind
 save_backend_stage 10_1_routed
 
 # repair on the extracted wires
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -design_args -case_ports
+repair_extracted -extract_args "-ext_model_file $platform/rcx_patterns.rules" -design_args -case_ports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes
 

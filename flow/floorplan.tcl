@@ -41,7 +41,7 @@ set die_height [expr {$core_height + 2.0 * $m}]
 set side [expr {round(($aspect_ratio * $die_height - $core_width) / 2.0 * 1000.0) / 1000.0}]
 initialize_floorplan -rows $rows -sites $sites -core_space [list $m $m $side $side] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

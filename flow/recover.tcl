@@ -88,9 +88,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_power_test -vectorless
+price_power_by_random_inputs
 repair_timing -recover_power 100 -setup_margin $recovery_margin
-set_power_test -off
+price_power_by_default
 set restored 0
 dict for {name master} $tight {
   set inst [$block findInst $name]
@@ -104,7 +104,7 @@ puts "cells near the hold margin: [dict size $tight], $restored of them given ba
 # hold
 # only ends under the hold margin are repaired, since the padding of ends that meet it narrowly
 # would add more buffers than the recovery removed
-repair_hold -hold_missed_only
+repair_hold [missed_hold_only]
 
 # legalizing
 # cells that kept their master and place are locked, so that only resized and new cells move
@@ -142,7 +142,7 @@ detailed_route -output_drc $backend/10_2_route_drc.rpt -bottom_routing_layer [li
 # once more on the routed layout
 set setup_floor 10
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $setup_floor -hold_margin $hold_margin -hold_args -hold_missed_only \
+repair_extracted -setup_margin $setup_floor -hold_margin $hold_margin -hold_args [missed_hold_only] \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" -design_args -case_ports
 set_dont_use $hold_cells
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
