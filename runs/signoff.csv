@@ -6,19 +6,19 @@ isu,bench_scalar_issue_per_kcycle,1000
 isu,bench_shift_window_end_ns,9820
 isu,bench_shift_window_start_ns,7820
 isu,bench_writeback_per_kcycle,1000
-isu,cell_area_um2,9195.53
+isu,cell_area_um2,9103.18
 isu,core_area_um2,18464.6
 isu,die_area_um2,19658.5
-isu,excepted_endpoints,11536
+isu,excepted_endpoints,11550
 isu,exceptions,14
-isu,hold_slack_ns,0.004736
+isu,hold_slack_ns,0.006483
 isu,max_delays_ns,3.611
 isu,period_ns,1.111
-isu,power_mw,53.205
-isu,setup_slack_ns,0.026838
-isu,synth_cells,49730
-isu,timed_endpoints,79236
-isu,wire_length_um,493326
+isu,power_mw,51.6193
+isu,setup_slack_ns,0.02658
+isu,synth_cells,49048
+isu,timed_endpoints,79264
+isu,wire_length_um,471387
 isu_freeze,bench_cycles,3950
 isu_freeze,bench_dispatch_latency_cycles,3
 isu_freeze,bench_issue_per_kcycle,1000
