@@ -6,8 +6,9 @@ functional mode, in ps, from the flow's own timer at the stage reached.
 Hold, overflow and DRC are empty until the stage that measures them exists.
 Area is the placed standard-cell area without macros.
 
-The RTL is frozen at commit 215c6a4, after run r04 called for no RTL
-change. The outline at freeze is a die of 171.72 by 114.48 um. From r04 on,
+The RTL was frozen at commit 215c6a4, after run r04 called for no RTL
+change, and revision 1.2 changes it again for power (r16). The outline at
+freeze is a die of 171.72 by 114.48 um, and every revision keeps it. From r04 on,
 slack and hold are the sign-off's own figures. The sign-off's figures of
 the last recorded run stand in ``signoff.csv``.
 
@@ -186,6 +187,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,199 (routed)
      - `r15_freeze_release`_
+   * - r16
+     - ea8f9f2
+     - revision 1.2: exact scoreboard and counter gates, sized clock tree
+       leaves, recovery after routing; whole sign-off of ``isu``: PASS,
+       51.62 mW against 53.21
+     - +26.6
+     - 0
+     - +6.5
+     -
+     - 0 (router check and kit deck)
+     - 9,103 (routed)
+     - `r16_power_recovery`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -202,3 +215,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r13_release: r13_release.rst
 .. _r14_freeze_eco: r14_freeze_eco.rst
 .. _r15_freeze_release: r15_freeze_release.rst
+.. _r16_power_recovery: r16_power_recovery.rst
