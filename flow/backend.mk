@@ -209,7 +209,7 @@ signoff-shift: $(BACKEND)/11_final.gds
 # models against the written ones; each runs whatever the others gave. SIGNOFF_FLAGS passes
 # --record after a change that moves the figures, or --release for a release.
 # memory: the sign-off alone peaks at about 30 GB of the machine's 48, and with the IR runs beside
-# it the kernel ended it once, so the IR runs follow it, IR_JOBS at a time (about 4 GB each).
+# it the kernel ended it once, so the IR runs follow it, IR_JOBS at a time (about 2.5 GB each).
 # the memory in use on the machine is sampled every 10 s into build/signoff/memory.log.
 SIGNOFF_FLAGS ?=
 IR_JOBS ?= 3
