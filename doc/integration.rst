@@ -11,7 +11,8 @@ margins in the specification.
 
 The figures in this manual come from run r13, the whole sign-off of a clean
 rebuild of commit e30eec7 with the release bars. Revision 1.1, an ECO on that
-layout, is described in its own section, with figures from run r15.
+layout, and revision 1.2, a new layout with lower power, are described in
+their own sections, with figures from runs r15 and r17.
 
 Hand-off views
 --------------
@@ -486,8 +487,74 @@ the constraints of all three modes, the place of every release cell, and
 the clock tree, which gains the freeze flop as one sink. The sign-off of the
 revision checks each of these against the release's final layout.
 
+Revision 1.2
+------------
+
+Revision 1.2 keeps the function, the register map (``ID`` still reads
+0x4953_5502) and the ports of revision 1.1, and lowers the power of the
+functional workload. It is a new layout built from the sources, so every
+view is written again, and ``make signoff`` at the revision's commit writes
+them into ``build/views`` under the same names.
+
+For the chip the revision changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision 1.1 (r15, clock figures of release 1.0.1's tree, r13)
+     - Revision 1.2 (r16, r17)
+   * - functional workload
+     - 53.2 mW
+     - 51.6 mW
+   * - scan shift workload
+     - 10.3 mW
+     - 10.1 mW
+   * - ``core_clk`` insertion at SS
+     - 281.6 to 322.2 ps, mean 295.6
+     - 279.4 to 322.7 ps, mean 295.5
+   * - ``core_clk`` insertion at FF
+     - 169.6 to 195.0 ps, mean 177.9
+     - 165.2 to 195.8 ps, mean 176.5
+   * - ``fabric_clk`` insertion at SS
+     - 92.3 to 99.5 ps, mean 98.5
+     - 98.0 to 113.1 ps, mean 107.4
+   * - group clocks at SS, capture and shift
+     - 303.8 to 380.5 ps, clock means 331.7 to 359.9
+     - 309.0 to 388.8 ps, clock means 344.4 to 362.6
+   * - hold at FF inside the block
+     - +5.4 ps
+     - +6.5 ps
+   * - cells in each scan chain
+     - 664 or 665
+     - 665 or 666
+   * - ``scan_en`` tree delay at SS
+     - 245.1 to 419.8 ps
+     - 208.6 to 352.4 ps
+
+A load now takes 666 shifts, 2,664 ``test_clk`` cycles. The timing models
+carry the new insertion delays in their arcs, so the shader core's tree
+should be balanced to the new means, 0.1 ps earlier for ``core_clk`` and
+8.9 ps later for ``fabric_clk`` at SS. The chain description lists the new
+order of the cells in every chain.
+
+The following stay as they are: the ports and their pin shapes, layers and
+order, the outline, the power mesh on M8 and M9 and so the bump placements,
+the constraints of all three modes, the register map and the behaviour at
+every port.
+
 Release status
 --------------
+
+Revision 1.2 is commit 1c2dce3, and it is signed off. Run r17, a ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with
+an empty build folder, gave SIGNOFF PASS for ``isu`` with 30 checks passed,
+and every check of the project passed: both IR analyses at all eight
+placements (worst 2.23% functional and 0.42% shift), the shift power bound,
+the clock report, the targets on the final layout, the checks of every view,
+the five planted view faults and the scan shift simulation of all 16 chains
+from the views. The functional workload takes 51.6 mW.
 
 Revision 1.1 is commit 5fbd9eb, and it is signed off. Run r15, a ``make
 signoff-freeze SIGNOFF_FLAGS=--release`` from a clean checkout of that commit
@@ -513,7 +580,9 @@ instead (run r12) and closes M1 to M7 in the abstract. Its models agree with
 the block within 0.21 ps at those three inputs. Release 1.0's views should
 be replaced by those of release 1.0.1.
 
-Hold at FF is +4.7 ps inside the block, on a scan hop in group 2, after hold
-repair with a margin of 6 ps. The chip's flat timing, with its clock tree and
-extraction, must confirm it. The functional drop at placement 5 is 2.31%
-against 2.4%, with the memories counted pessimistically.
+In release 1.0.1, hold at FF is +4.7 ps inside the block, on a scan hop in
+group 2, after hold repair with a margin of 6 ps, and +6.5 ps in revision
+1.2. The chip's flat timing, with its clock tree and extraction, must
+confirm it. The functional drop at placement 5 is 2.31% in release 1.0.1 and
+2.23% in revision 1.2, against 2.4%, with the memories counted
+pessimistically.

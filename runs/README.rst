@@ -199,6 +199,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,103 (routed)
      - `r16_power_recovery`_
+   * - r17
+     - 1c2dce3
+     - release run of revision 1.2: clean build, whole sign-off of ``isu``
+       with the release bars, both IR analyses, views and their checks:
+       PASS; peak memory 31.9 GB
+     - +26.6
+     - 0
+     - +6.5
+     -
+     - 0 (router check and kit deck)
+     - 9,103 (routed)
+     - `r17_release`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -216,3 +228,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r14_freeze_eco: r14_freeze_eco.rst
 .. _r15_freeze_release: r15_freeze_release.rst
 .. _r16_power_recovery: r16_power_recovery.rst
+.. _r17_release: r17_release.rst
