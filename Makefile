@@ -3,6 +3,9 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["to
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
 PARAMETERS ?=
+# revision 1.3, the 1 GHz speed grade
+LEVEL := isu_1ghz
+CONFIG := signoff/$(LEVEL).toml
 
 include tools/tools.mk
 
@@ -86,7 +89,7 @@ check-design: $(BUILD)/7_placed.odb
 	done; exit $$failed
 
 early: $(BUILD)/7_placed.def
-	signoff run signoff/isu.toml --early $(BUILD)/7_placed.def
+	signoff run $(CONFIG) --early $(BUILD)/7_placed.def
 
 check-targets: $(BUILD)/7_placed.odb $(BUILD)/scan_chains.txt
 	@$(LAYOUT) flow/check_targets.tcl > $(BUILD)/check_targets.log 2>&1; status=$$?; \
@@ -134,7 +137,7 @@ mutant-proofs:
 	python3 tests/proofs/prove.py build/proofs
 
 ci-sources:
-	signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
 CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs power-proofs ci-sources

@@ -1,10 +1,10 @@
 set_units -time ps -capacitance fF
 
 # port clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 create_clock -name test_clk -period 2500 [get_ports test_clk]
-set_clock_uncertainty -setup 33.4 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks {fabric_clk test_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk test_clk}]
 

@@ -16,7 +16,7 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
 # resets
 # core_rst_n asserts at the synchronizer clears and the synchronous resets without a clock;
 # one core period bounds its skew.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold relation to a clock.
 set_false_path -hold -from [get_ports core_rst_n]
 # fabric_rst_n asserts at the synchronizer clears, the synchronous resets and ahb_hreadyout
@@ -29,11 +29,11 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # request and acknowledge pass two-flop synchronizers, and the address, data and read data
 # registers hold from one request to the next, so the fabric to core paths must settle
 # within one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # fabric_clk and core_clk are unrelated, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # the core to fabric paths of the same handshake must settle within one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # fabric_clk and core_clk are unrelated, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 

@@ -101,7 +101,7 @@ $(VIEWS)/solofra_isu_chains.txt: $(BUILD)/scan_chains.txt
 IR_REPORTS := $(VIEWS)/solofra_isu_ir_func.txt $(VIEWS)/solofra_isu_ir_shift.txt
 $(IR_REPORTS) &: FORCE
 	@mkdir -p $(VIEWS)
-	python3 flow/ir_report.py signoff/isu.toml build/signoff $(VIEWS)
+	python3 flow/ir_report.py $(CONFIG) build/signoff $(VIEWS)
 
 view-files: $(VIEW_FILES)
 views: $(VIEW_FILES) $(IR_REPORTS)
@@ -115,7 +115,7 @@ check-lef:
 	@python3 flow/check_lef.py $(VIEWS)/solofra_isu.lef $(BACKEND)/11_final.def $(VIEWS)/solofra_isu.gds
 
 check-netlist:
-	@python3 flow/check_netlist.py $(VIEWS)/solofra_isu.v signoff/isu.toml
+	@python3 flow/check_netlist.py $(VIEWS)/solofra_isu.v $(CONFIG)
 
 # each hand-off constraints file against the project's, in the same session on the views'
 # netlist and parasitics
@@ -193,15 +193,15 @@ bumps: $(BACKEND)/11_final.def
 IR_RUNS := $(foreach variant,func shift,$(foreach placement,1 2 3 4 5 6 7 8,ir-$(variant)-$(placement)))
 $(IR_RUNS): $(BACKEND)/11_final.gds
 	@mkdir -p build/signoff
-	@signoff run signoff/isu.toml -v -D variant=$(word 2,$(subst -, ,$@)) -D placement=$(word 3,$(subst -, ,$@)) \
-	  --only power,ir --out build/signoff/isu-$@ > build/signoff/isu-$@.log 2>&1; status=$$?; \
-	  grep -E 'drop/V|^SIGNOFF' build/signoff/isu-$@.log | sed 's/^/$@: /'; exit $$status
+	@signoff run $(CONFIG) -v -D variant=$(word 2,$(subst -, ,$@)) -D placement=$(word 3,$(subst -, ,$@)) \
+	  --only power,ir --out build/signoff/$(LEVEL)-$@ > build/signoff/$(LEVEL)-$@.log 2>&1; status=$$?; \
+	  grep -E 'drop/V|^SIGNOFF' build/signoff/$(LEVEL)-$@.log | sed 's/^/$@: /'; exit $$status
 .PHONY: $(IR_RUNS)
 ir-placements: $(IR_RUNS)
 
 # the shift IR analysis alone, at the configured placement
 signoff-shift: $(BACKEND)/11_final.gds
-	signoff run signoff/isu.toml -D variant=shift --only power,ir --out build/signoff/isu-shift
+	signoff run $(CONFIG) -D variant=shift --only power,ir --out build/signoff/$(LEVEL)-shift
 
 # the view files, which the sign-off's faults damage, then the whole sign-off, both IR analyses
 # at every bump placement, the project's own clock measurement and targets on the final layout,
@@ -217,7 +217,7 @@ MEMORY_LOG := build/signoff/memory.log
 signoff: gds view-files
 	@mkdir -p build/signoff; status=0; \
 	while :; do echo "$$(date +%s) $$(awk '/^MemTotal/ { total = $$2 } /^MemAvailable/ { free = $$2 } END { print int((total - free) / 1024) }' /proc/meminfo)"; sleep 10; done > $(MEMORY_LOG) & sampler=$$!; \
-	signoff run signoff/isu.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k -j $(IR_JOBS) ir-placements > build/signoff/ir-placements.log 2>&1 || status=1; \
 	cat build/signoff/ir-placements.log; \
 	( $(clock_report) ) || status=1; \
@@ -230,7 +230,7 @@ signoff: gds view-files
 
 # power by part and by unit of a sign-off run, and against an earlier run where POWER_BEFORE
 # and POWER_BEFORE_NETLIST name one
-POWER_RUN ?= build/signoff/isu
+POWER_RUN ?= build/signoff/$(LEVEL)
 POWER_NETLIST ?= $(BACKEND)/11_final.v
 POWER_CONFIG ?= signoff/power-func.toml
 POWER_BEFORE ?=

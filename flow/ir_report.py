@@ -9,7 +9,7 @@ from pathlib import Path
 configuration, runs, views = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
 PLACEMENTS = range(1, 9)
 TITLES = {"func": "functional peak workload", "shift": "staggered scan shift"}
-# revision 1.2 lowers the functional power and must not raise the shift power above revision 1.1's
+# the shift workload must not take more than revision 1.1's
 SHIFT_POWER_MW = 10.3
 
 with open(configuration, "rb") as handle:
@@ -32,7 +32,7 @@ for variant, title in TITLES.items():
     totals = {}
     powers = {}
     for number in PLACEMENTS:
-        report_file = runs / f"isu-ir-{variant}-{number}" / "report.json"
+        report_file = runs / f"{Path(configuration).stem}-ir-{variant}-{number}" / "report.json"
         if not report_file.exists():
             sys.exit(f"ir report: FAIL, {report_file} is missing; make ir-placements runs it")
         report = json.loads(report_file.read_text())

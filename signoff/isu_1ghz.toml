@@ -1,4 +1,4 @@
-include = ["signoff/isu.limits.toml", "signoff/power-$variant.toml", "signoff/bumps/placement-$placement.toml"]
+include = ["signoff/isu_1ghz.limits.toml", "signoff/power-$variant.toml", "signoff/bumps/placement-$placement.toml"]
 design = "design.json"
 # the timing audits of capture and shift took 58 minutes on one layout, and on the next were
 # still at four fifths of the ports after 60, so every time-out is four times the default
@@ -16,11 +16,11 @@ synth = "build/flow/synth.v"
 def = "build/backend/11_final.def"
 gds = "build/backend/11_final.gds"
 
-# revision 1.2: functional workload power, 1.4 mW below revision 1.1's 53.2 mW, with the
-# release's setup margin at SS kept in every mode
+# revision 1.3: the energy of a cycle of the functional workload at most 3% above revision
+# 1.2's 57.4 pJ, with +10 ps of setup at SS kept in every mode
 [[goal]]
 figure = "power_mw"
-max = 51.8
+max = 59.0
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -133,7 +133,7 @@ needs = ["build/views/solofra_isu.lef", "build/views/solofra_isu.gds", "build/ba
 [[fault]]
 name = "netlist_master_swapped"
 build = "python3 tests/faults/swap_netlist_master.py"
-command = "python3 flow/check_netlist.py build/views/solofra_isu.v signoff/isu.toml"
+command = "python3 flow/check_netlist.py build/views/solofra_isu.v signoff/isu_1ghz.toml"
 says = "netlist: FAIL"
 needs = ["build/views/solofra_isu.v", "build/backend/11_final.def"]
 
