@@ -156,3 +156,22 @@ ci:
 .PHONY: power-proofs
 power-proofs:
 	python3 tests/proofs/power_proofs.py build/power_proofs
+
+# setup endpoints by path class, of the placed layout unless SLACK_REPORT names another list,
+# such as the sign-off's endpoint slacks. every bad report of tests/slack must fail first, with
+# the script's own message rather than a crash.
+.PHONY: slack-classes
+SLACK_REPORT ?= $(BUILD)/endpoint_slack.tsv
+SLACK_THRESHOLD ?= 117.6
+$(BUILD)/endpoint_slack.inputs: $(BUILD)/7_placed.odb flow/endpoint_slack.tcl $(STAGE_COMMON)
+$(BUILD)/endpoint_slack.tsv: $(BUILD)/endpoint_slack.inputs
+	$(call run_logged,$(BUILD)/endpoint_slack.log,SLACK_LAYOUT=$(BUILD)/7_placed.odb SLACK_OUTPUT=$@ $(LAYOUT) flow/endpoint_slack.tcl)
+slack-classes: $(SLACK_REPORT)
+	@mkdir -p $(BUILD)
+	@for report in tests/slack/*.tsv; do \
+	  if python3 flow/slack_classes.py $$report > /dev/null 2> $(BUILD)/slack_classes_bad.log; then \
+	    echo "slack classes: FAIL, the bad report $$report passed"; exit 1; fi; \
+	  grep -q '^slack classes: FAIL, ' $(BUILD)/slack_classes_bad.log || { tail -n 5 $(BUILD)/slack_classes_bad.log; exit 1; }; \
+	  echo "slack classes: the bad report $$report is rejected"; \
+	done
+	@python3 flow/slack_classes.py --threshold $(SLACK_THRESHOLD) $(SLACK_REPORT)
