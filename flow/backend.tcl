@@ -120,8 +120,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # (flat, with the chip's parasitics at the block's edge) reads hold 4 to 6 ps worse than the
 # block alone, and the fast corner takes the parasitics of the one extraction corner.
 set hold_margin 6
+# hold repair keeps the 20 ps of setup slack that the recovery stage keeps. without it, the delay
+# cells that the bank address pins need went onto the shared outputs of the select loop's start
+# registers, and the loop fell from +24 ps to 0 ps at the tree stage.
+set hold_setup_margin 20
 proc repair_hold {args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin {*}$args
   set_dont_use $::hold_cells
 }

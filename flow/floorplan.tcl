@@ -10,7 +10,7 @@ read_verilog $build/synth.v
 link_design $top
 read_sdc constraints/func.sdc
 
-# outline from the synthesized area
+# cells and macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
@@ -18,27 +18,20 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$area / $utilization}]
 
-# the die is 3:2 and the core keeps core_margin inside it, so the die width solves
-# (width - 2m) * (width / aspect - 2m) = core area
-set m $core_margin
-set a [expr {1.0 / $aspect_ratio}]
-set b [expr {-2.0 * $m * (1.0 + $a)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# rows come in groups of eight (2.16 um), so that rows, M4 tracks and the macros' pins share
-# one grid. the core width then keeps the utilization, and the side margins take up what the
-# steps of the rows leave, so the die stays 3:2.
+# The outline is the one frozen with the RTL (171.72 by 114.48 um), sized then at 56% for
+# 10,348 um2 of cells and macros, so a later netlist moves the utilization and not the die.
+# Rows come in groups of eight (2.16 um), so that rows, M4 tracks and the macros' pins share
+# one grid, and the side margins keep the die at 3:2.
 set row_height 0.27
 set site_width 0.054
-set rows [expr {8 * round(($die_width / $aspect_ratio - 2.0 * $m) / $row_height / 8.0)}]
+set rows 408
+set sites 3104
+set m $core_margin
+set side 2.052
 set core_height [expr {$rows * $row_height}]
-set sites [expr {8 * round($core_area / $core_height / $site_width / 8.0)}]
 set core_width [expr {$sites * $site_width}]
 set die_height [expr {$core_height + 2.0 * $m}]
-set side [expr {round(($aspect_ratio * $die_height - $core_width) / 2.0 * 1000.0) / 1000.0}]
 initialize_floorplan -rows $rows -sites $sites -core_space [list $m $m $side $side] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_routing_tracks

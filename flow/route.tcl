@@ -11,7 +11,9 @@ report_scenes
 # repair on the global routes
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10
-repair_timing -setup
+# setup repair aims at 30 ps, the recovery stage's 20 ps and 10 ps for detailed routing. with no
+# margin it gave the slack back to LVT cells and left the worst paths at about +18 ps.
+repair_timing -setup -setup_margin 30
 repair_hold
 detailed_placement
 check_placement
