@@ -15,6 +15,7 @@ module isu_ibuf #(
 
   output logic        fill_valid,
   output logic [3:0]  fill_warp,
+  output logic [15:0] fill_select [3],
   output logic [1:0]  fill_entry,
   output logic [63:0] fill_inst
 );
@@ -35,11 +36,13 @@ module isu_ibuf #(
   logic [1:0]  fill_index [WARPS];
 
   logic [WARPS-1:0] eligible;
+  logic [WARPS-1:0] eligible_next;
   logic [WARPS-1:0] priority_mask;
   logic [WARPS-1:0] masked_request;
   logic [WARPS-1:0] masked_pick;
   logic [WARPS-1:0] eligible_pick;
   logic [WARPS-1:0] pick;
+  logic             masked_any;
   logic             pick_any;
   logic [3:0]       pick_warp;
   logic [2:0]       pick_slot;
@@ -75,11 +78,16 @@ module isu_ibuf #(
     logic       release_here;
     logic [3:0] count_kept;
     logic [3:0] count_added;
+    logic [3:0] written_next;
+    logic [1:0] busy_kept;
+    logic [1:0] busy_released;
+    logic [1:0] busy_next;
+    logic       full_kept;
+    logic       full_released;
 
     assign accept_here = dec_valid & dec_ready[w] & (dec_warp == 4'(w));
     assign write_here = d0_valid & (d0_warp == 4'(w));
     assign release_here = release_valid & (release_warp == 4'(w));
-    assign eligible[w] = (written_count[w] != 4'd0) & (busy_count[w] != 2'(ISSUE_DEPTH));
 
     // both outcomes are formed ahead, so the decode input only selects
     assign count_kept = pick[w] ? buffer_count[w] - 4'd1 : buffer_count[w];
@@ -98,13 +106,21 @@ module isu_ibuf #(
       end
     end
 
+    always_comb begin
+      if (write_here & ~pick[w]) begin
+        written_next = written_count[w] + 4'd1;
+      end else if (pick[w] & ~write_here) begin
+        written_next = written_count[w] - 4'd1;
+      end else begin
+        written_next = written_count[w];
+      end
+    end
+
     always_ff @(posedge clock) begin
       if (reset) begin
         written_count[w] <= 4'd0;
-      end else if (write_here & ~pick[w]) begin
-        written_count[w] <= written_count[w] + 4'd1;
-      end else if (pick[w] & ~write_here) begin
-        written_count[w] <= written_count[w] - 4'd1;
+      end else begin
+        written_count[w] <= written_next;
       end
     end
 
@@ -124,13 +140,30 @@ module isu_ibuf #(
       end
     end
 
+    // the release comes late from the operand stage, so it only selects between both outcomes
+    assign busy_kept = pick[w] ? busy_count[w] + 2'd1 : busy_count[w];
+    assign busy_released = pick[w] ? busy_count[w] : busy_count[w] - 2'd1;
+    assign busy_next = release_here ? busy_released : busy_kept;
+
     always_ff @(posedge clock) begin
       if (reset) begin
         busy_count[w] <= 2'd0;
-      end else if (pick[w] & ~release_here) begin
-        busy_count[w] <= busy_count[w] + 2'd1;
-      end else if (release_here & ~pick[w]) begin
-        busy_count[w] <= busy_count[w] - 2'd1;
+      end else begin
+        busy_count[w] <= busy_next;
+      end
+    end
+
+    // Eligibility is registered with the counts it is derived from, so that the arbiter and the
+    // buffer's read address start at registers.
+    assign full_kept = (busy_kept == 2'(ISSUE_DEPTH));
+    assign full_released = (busy_released == 2'(ISSUE_DEPTH));
+    assign eligible_next[w] = (written_next != 4'd0) & ~(release_here ? full_released : full_kept);
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        eligible[w] <= 1'b0;
+      end else begin
+        eligible[w] <= eligible_next[w];
       end
     end
 
@@ -166,7 +199,8 @@ module isu_ibuf #(
     end
   end
 
-  assign pick = (masked_request != '0) ? masked_pick : eligible_pick;
+  assign masked_any = (masked_request != '0);
+  assign pick = masked_pick | ({WARPS{~masked_any}} & eligible_pick);
 
   always_comb begin
     pick_warp = 4'd0;
@@ -211,6 +245,19 @@ module isu_ibuf #(
       fill_valid <= pick_any;
       fill_warp <= pick_warp;
       fill_entry <= pick_entry;
+    end
+  end
+
+  // One-hot copies of fill_warp for the row selects, which then need no decode: two for the
+  // halves of a tag table row and one for the scoreboard, so that each drives 64 inputs. Warp 0
+  // stands when nothing is picked, as it does in fill_warp.
+  for (genvar c = 0; c < 3; c++) begin : g_fill_select
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        fill_select[c] <= WARPS'(1);
+      end else begin
+        fill_select[c] <= {pick[WARPS-1:1], pick[0] | ~pick_any};
+      end
     end
   end
 

@@ -4,6 +4,9 @@ module isu_operand (
   input  logic         scan_en,
 
   input  logic [15:0]  grant,
+  input  logic [30:0]  head_fields [16],
+  input  logic [7:0]   head_tag [16],
+  input  logic [15:0]  head_scalar,
   output logic         hold,
   output logic         ev_issue,
   output logic         ev_scalar_issue,
@@ -13,8 +16,6 @@ module isu_operand (
   output logic [15:0]  read_select,
   input  logic [63:0]  read_inst,
   input  logic [7:0]   read_tag,
-  input  logic         read_scalar,
-  input  logic [3:0]   read_need,
 
   output logic         release_valid,
   output logic [3:0]   release_warp,
@@ -39,20 +40,44 @@ module isu_operand (
   output logic [63:0]  x_dst_old
 );
 
+  localparam int WARPS = 16;
   localparam int BANKS = 8;
   localparam int SLOTS = 4;
+  localparam logic [1:0] UNIFORM = 2'b01;
+  localparam logic [1:0] AFFINE = 2'b10;
+
+  logic [SLOTS-1:0] head_need [WARPS];
+  logic [2:0]  head_bank [WARPS][SLOTS];
+  logic [2:0]  head_row [WARPS][SLOTS];
+  logic [SLOTS-1:0] head_same_bank [WARPS][SLOTS];
+  logic [SLOTS-1:0] head_conflict [WARPS][SLOTS];
+
+  logic [3:0]  grant_warp;
+  logic        grant_scalar;
+  logic [SLOTS-1:0] grant_need;
+  logic [2:0]  grant_bank [SLOTS];
+  logic [2:0]  grant_row [SLOTS];
+  logic [SLOTS-1:0] grant_same_bank [SLOTS];
+  logic [SLOTS-1:0] grant_conflict [SLOTS];
 
   logic        r_valid;
   logic        r_counted;
   logic [15:0] r_select;
   logic [3:0]  r_warp;
-  logic [3:0]  grant_warp;
+  logic        r_scalar;
+  logic [SLOTS-1:0] r_need;
+  logic [2:0]  r_bank [SLOTS];
+  logic [2:0]  r_row [SLOTS];
+  logic [SLOTS-1:0] r_same_bank [SLOTS];
+  logic [SLOTS-1:0] r_conflict [SLOTS];
   logic [SLOTS-1:0] r_done;
 
-  logic [5:0]  register [SLOTS];
-  logic [2:0]  bank [SLOTS];
   logic [SLOTS-1:0] pending_read;
+  logic [SLOTS-1:0] write_blocked;
+  logic [SLOTS-1:0] read_blocked;
   logic [SLOTS-1:0] issue;
+  logic        write_hold;
+  logic        read_hold;
   logic        move;
 
   logic [BANKS-1:0] w2_write;
@@ -72,23 +97,116 @@ module isu_operand (
   logic [7:0]  x_tag_stored;
   logic [63:0] operand [SLOTS];
 
-  // register read stage, loaded by the grant
-  always_comb begin
-    grant_warp = 4'd0;
-    for (int w = 0; w < 16; w++) begin
-      grant_warp = grant_warp | ({4{grant[w]}} & 4'(w));
+  // bank reads of every head, with the tags that a grant in this cycle would take
+  for (genvar w = 0; w < WARPS; w++) begin : g_head
+    logic       w2_here;
+    logic       t1_here;
+    logic [5:0] register [SLOTS];
+    logic [SLOTS-1:0] field_valid;
+
+    assign w2_here = w2_valid & (w2_warp == 4'(w));
+    assign t1_here = t1_valid & (t1_warp == 4'(w));
+
+    assign register[0] = head_fields[w][12:7];
+    assign register[1] = head_fields[w][19:14];
+    assign register[2] = head_fields[w][26:21];
+    assign register[3] = head_fields[w][5:0];
+    assign field_valid = {head_fields[w][6], head_fields[w][27], head_fields[w][20], head_fields[w][13]};
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      logic       w2_match;
+      logic       t1_match;
+      logic [1:0] tag;
+      logic       compressed;
+
+      assign w2_match = w2_here & (w2_register == register[i]);
+      assign t1_match = t1_here & (t1_register == register[i]);
+
+      always_comb begin
+        if (w2_match) begin
+          tag = w2_tag;
+        end else if (t1_match) begin
+          tag = t1_tag;
+        end else begin
+          tag = head_tag[w][2*i +: 2];
+        end
+      end
+
+      assign compressed = (tag == UNIFORM) | (tag == AFFINE);
+
+      // the destination's old value goes only to the vector pipe
+      if (i == SLOTS - 1) begin : g_destination
+        assign head_need[w][i] = field_valid[i] & compressed & ~head_scalar[w];
+      end else begin : g_source
+        assign head_need[w][i] = field_valid[i] & compressed;
+      end
+
+      assign head_bank[w][i] = register[i][2:0];
+      assign head_row[w][i] = register[i][5:3];
+
+      // read-to-read pairs with each earlier slot
+      for (genvar j = 0; j < SLOTS; j++) begin : g_earlier
+        if (j < i) begin : g_pair
+          assign head_same_bank[w][i][j] = (register[j][2:0] == register[i][2:0]);
+          assign head_conflict[w][i][j] = head_same_bank[w][i][j] & (register[j][5:3] != register[i][5:3]);
+        end else begin : g_none
+          assign head_same_bank[w][i][j] = 1'b0;
+          assign head_conflict[w][i][j] = 1'b0;
+        end
+      end
     end
   end
 
+  // The granted head's bank reads are registered with the grant, so that the hold starts at
+  // these registers and not at the window's payload mux.
+  always_comb begin
+    grant_warp = 4'd0;
+    grant_scalar = 1'b0;
+    grant_need = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      grant_bank[i] = 3'd0;
+      grant_row[i] = 3'd0;
+      grant_same_bank[i] = '0;
+      grant_conflict[i] = '0;
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      grant_warp = grant_warp | ({4{grant[w]}} & 4'(w));
+      grant_scalar = grant_scalar | (grant[w] & head_scalar[w]);
+      grant_need = grant_need | ({SLOTS{grant[w]}} & head_need[w]);
+      for (int i = 0; i < SLOTS; i++) begin
+        grant_bank[i] = grant_bank[i] | ({3{grant[w]}} & head_bank[w][i]);
+        grant_row[i] = grant_row[i] | ({3{grant[w]}} & head_row[w][i]);
+        grant_same_bank[i] = grant_same_bank[i] | ({SLOTS{grant[w]}} & head_same_bank[w][i]);
+        grant_conflict[i] = grant_conflict[i] | ({SLOTS{grant[w]}} & head_conflict[w][i]);
+      end
+    end
+  end
+
+  // register read stage, loaded by the grant
   always_ff @(posedge clock) begin
     if (reset) begin
       r_valid <= 1'b0;
       r_select <= 16'd0;
       r_warp <= 4'd0;
+      r_scalar <= 1'b0;
+      r_need <= '0;
     end else if (~hold) begin
       r_valid <= grant != 16'd0;
       r_select <= grant;
       r_warp <= grant_warp;
+      r_scalar <= grant_scalar;
+      r_need <= grant_need;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (~hold) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        r_bank[i] <= grant_bank[i];
+        r_row[i] <= grant_row[i];
+        r_same_bank[i] <= grant_same_bank[i];
+        r_conflict[i] <= grant_conflict[i];
+      end
     end
   end
 
@@ -104,19 +222,8 @@ module isu_operand (
   end
 
   assign ev_issue = r_valid & ~r_counted;
-  assign ev_scalar_issue = ev_issue & read_scalar;
-  assign ev_vector_issue = ev_issue & ~read_scalar;
-
-  // register fields first: they address the banks
-  assign register[0] = read_inst[12:7];
-  assign register[1] = read_inst[19:14];
-  assign register[2] = read_inst[26:21];
-  assign register[3] = read_inst[5:0];
-
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    assign bank[i] = register[i][2:0];
-    assign pending_read[i] = r_valid & read_need[i] & ~r_done[i];
-  end
+  assign ev_scalar_issue = ev_issue & r_scalar;
+  assign ev_vector_issue = ev_issue & ~r_scalar;
 
   // bank arbitration: w2 write, then t1 write, then the reads in slot order
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_busy
@@ -130,20 +237,32 @@ module isu_operand (
     for (int i = 0; i < SLOTS; i++) begin
       logic claimed;
 
-      issue[i] = pending_read[i] & ~write_busy[bank[i]];
+      pending_read[i] = r_need[i] & ~r_done[i];
+      write_blocked[i] = write_busy[r_bank[i]];
+      read_blocked[i] = 1'b0;
       claimed = 1'b0;
       for (int j = 0; j < i; j++) begin
-        if (~claimed & pending_read[j] & (bank[j] == bank[i])) begin
-          claimed = 1'b1;
-          if (register[j] != register[i]) begin
-            issue[i] = 1'b0;
-          end
-        end
+        read_blocked[i] = read_blocked[i] | (~claimed & pending_read[j] & r_conflict[i][j]);
+        claimed = claimed | (pending_read[j] & r_same_bank[i][j]);
+      end
+      issue[i] = pending_read[i] & ~write_blocked[i] & ~read_blocked[i];
+    end
+  end
+
+  // Any two pending reads of different registers in one bank hold the stage, whichever slot the
+  // first of the bank lets through, so the hold needs no priority chain.
+  always_comb begin
+    write_hold = 1'b0;
+    read_hold = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      write_hold = write_hold | (pending_read[i] & write_blocked[i]);
+      for (int j = 0; j < i; j++) begin
+        read_hold = read_hold | (pending_read[j] & pending_read[i] & r_conflict[i][j]);
       end
     end
   end
 
-  assign hold = (pending_read & ~issue) != 4'd0;
+  assign hold = write_hold | read_hold;
   assign ev_conflict = hold;
   assign move = r_valid & ~hold;
   assign release_valid = move;
@@ -159,19 +278,27 @@ module isu_operand (
 
   // affine register file banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic       read_here;
+    logic [SLOTS-1:0] pending_here;
     logic [2:0] read_row;
     logic [6:0] address;
     logic [63:0] write_data;
 
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign pending_here[i] = pending_read[i] & (r_bank[i] == 3'(b));
+    end
+
+    // Every read that goes to a bank has the register of the first pending read there, so that
+    // read gives the row. A bank with a pending read and no write always reads.
     always_comb begin
-      read_here = 1'b0;
+      logic claimed;
+
       read_row = 3'd0;
+      claimed = 1'b0;
       for (int i = 0; i < SLOTS; i++) begin
-        if (issue[i] & (bank[i] == 3'(b))) begin
-          read_here = 1'b1;
-          read_row = read_row | register[i][5:3];
+        if (pending_here[i] & ~claimed) begin
+          read_row = r_row[i];
         end
+        claimed = claimed | pending_here[i];
       end
     end
 
@@ -191,7 +318,7 @@ module isu_operand (
     isu_sram_1rw_128x64 u_arf_bank (
       .clock      (clock),
       .scan_en    (scan_en),
-      .enable     (write_busy[b] | read_here),
+      .enable     (write_busy[b] | (pending_here != '0)),
       .write      (write_busy[b]),
       .address    (address),
       .write_data (write_data),
@@ -211,7 +338,7 @@ module isu_operand (
       read_last <= issue;
       hold_last <= hold;
       for (int i = 0; i < SLOTS; i++) begin
-        read_bank_last[i] <= bank[i];
+        read_bank_last[i] <= r_bank[i];
       end
     end
   end
@@ -258,8 +385,8 @@ module isu_operand (
       x_scalar <= 1'b0;
       x_warp <= 4'd0;
     end else begin
-      x_need <= read_need;
-      x_scalar <= read_scalar;
+      x_need <= r_need;
+      x_scalar <= r_scalar;
       x_warp <= r_warp;
     end
   end

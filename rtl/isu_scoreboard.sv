@@ -13,7 +13,7 @@ module isu_scoreboard (
   input  logic [3:0]  t1_warp,
   input  logic [5:0]  t1_register,
 
-  input  logic [3:0]  lookup_warp,
+  input  logic [15:0] lookup_select,
   input  logic [23:0] lookup_register,
   output logic [3:0]  lookup_pending
 );
@@ -26,6 +26,7 @@ module isu_scoreboard (
   logic [3:0]  set_warp;
   logic [5:0]  set_register;
   logic        set_lookup;
+  logic [WARPS-1:0] set_row;
   logic [63:0] pending_row [WARPS];
   logic [63:0] lookup_row;
 
@@ -88,11 +89,18 @@ module isu_scoreboard (
     end
 
     assign pending_row[w] = row;
+    assign set_row[w] = set_here;
   end
 
-  // a destination still waiting for its set
-  assign lookup_row = pending_row[lookup_warp];
-  assign set_lookup = set_valid & (set_warp == lookup_warp);
+  // a destination still waiting for its set, rows by the one-hot warp
+  always_comb begin
+    lookup_row = 64'd0;
+    for (int w = 0; w < WARPS; w++) begin
+      lookup_row = lookup_row | ({64{lookup_select[w]}} & pending_row[w]);
+    end
+  end
+
+  assign set_lookup = (set_row & lookup_select) != '0;
 
   for (genvar f = 0; f < 4; f++) begin : g_lookup
     logic [5:0] register;

@@ -12,7 +12,7 @@ module isu_tag_table (
   input  logic [5:0]  t1_register,
   input  logic [1:0]  t1_tag,
 
-  input  logic [3:0]  lookup_warp,
+  input  logic [15:0] lookup_select [2],
   input  logic [23:0] lookup_register,
   output logic [7:0]  lookup_tag
 );
@@ -55,8 +55,14 @@ module isu_tag_table (
     assign tag_row[w] = row;
   end
 
-  // row first, then the four register fields
-  assign lookup_row = tag_row[lookup_warp];
+  // row first, each half by its own copy of the one-hot warp, then the four register fields
+  always_comb begin
+    lookup_row = 128'd0;
+    for (int w = 0; w < WARPS; w++) begin
+      lookup_row[63:0] = lookup_row[63:0] | ({64{lookup_select[0][w]}} & tag_row[w][63:0]);
+      lookup_row[127:64] = lookup_row[127:64] | ({64{lookup_select[1][w]}} & tag_row[w][127:64]);
+    end
+  end
 
   for (genvar f = 0; f < 4; f++) begin : g_lookup
     assign lookup_tag[2*f +: 2] = lookup_row[2*lookup_register[6*f +: 6] +: 2];

@@ -87,6 +87,7 @@ module solofra_isu #(
 
   logic        fill_valid;
   logic [3:0]  fill_warp;
+  logic [15:0] fill_select [3];
   logic [1:0]  fill_entry;
   logic [63:0] fill_inst;
   logic [7:0]  fill_tag;
@@ -226,6 +227,7 @@ module solofra_isu #(
     .release_warp  (release_warp),
     .fill_valid    (fill_valid),
     .fill_warp     (fill_warp),
+    .fill_select   (fill_select),
     .fill_entry    (fill_entry),
     .fill_inst     (fill_inst)
   );
@@ -244,7 +246,7 @@ module solofra_isu #(
     .t1_warp         (t1_warp),
     .t1_register     (t1_register),
     .t1_tag          (t1_tag),
-    .lookup_warp     (fill_warp),
+    .lookup_select   (fill_select[0:1]),
     .lookup_register (fill_register),
     .lookup_tag      (fill_tag)
   );
@@ -261,7 +263,7 @@ module solofra_isu #(
     .t1_valid        (t1_valid),
     .t1_warp         (t1_warp),
     .t1_register     (t1_register),
-    .lookup_warp     (fill_warp),
+    .lookup_select   (fill_select[2]),
     .lookup_register (fill_register),
     .lookup_pending  (fill_pending)
   );
@@ -333,6 +335,9 @@ module solofra_isu #(
     .reset           (reset),
     .scan_en         (scan_en),
     .grant           (grant),
+    .head_fields     (head_fields),
+    .head_tag        (head_tag),
+    .head_scalar     (head_scalar),
     .hold            (hold),
     .ev_issue        (ev_issue),
     .ev_scalar_issue (ev_scalar_issue),
@@ -341,8 +346,6 @@ module solofra_isu #(
     .read_select     (read_select),
     .read_inst       (read_inst),
     .read_tag        (read_tag),
-    .read_scalar     (read_scalar),
-    .read_need       (read_need),
     .release_valid   (release_valid),
     .release_warp    (release_warp),
     .w2_valid        (w2_valid),

@@ -4,6 +4,9 @@ module operand_dispatch (
   input  logic         scan_en,
 
   input  logic [15:0]  grant,
+  input  logic [15:0][30:0] head_fields_packed,
+  input  logic [15:0][7:0]  head_tag_packed,
+  input  logic [15:0]  head_scalar,
   output logic         hold,
   output logic         ev_issue,
   output logic         ev_scalar_issue,
@@ -13,8 +16,6 @@ module operand_dispatch (
   output logic [15:0]  read_select,
   input  logic [63:0]  read_inst,
   input  logic [7:0]   read_tag,
-  input  logic         read_scalar,
-  input  logic [3:0]   read_need,
 
   output logic         release_valid,
   output logic [3:0]   release_warp,
@@ -56,12 +57,22 @@ module operand_dispatch (
   logic [7:0]   x_tag;
   logic [191:0] x_operand;
   logic [63:0]  x_dst_old;
+  logic [30:0]  head_fields [16];
+  logic [7:0]   head_tag [16];
+
+  for (genvar w = 0; w < 16; w++) begin : g_head
+    assign head_fields[w] = head_fields_packed[w];
+    assign head_tag[w] = head_tag_packed[w];
+  end
 
   isu_operand u_operand (
     .clock           (clock),
     .reset           (reset),
     .scan_en         (scan_en),
     .grant           (grant),
+    .head_fields     (head_fields),
+    .head_tag        (head_tag),
+    .head_scalar     (head_scalar),
     .hold            (hold),
     .ev_issue        (ev_issue),
     .ev_scalar_issue (ev_scalar_issue),
@@ -70,8 +81,6 @@ module operand_dispatch (
     .read_select     (read_select),
     .read_inst       (read_inst),
     .read_tag        (read_tag),
-    .read_scalar     (read_scalar),
-    .read_need       (read_need),
     .release_valid   (release_valid),
     .release_warp    (release_warp),
     .w2_valid        (w2_valid),

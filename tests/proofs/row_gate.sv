@@ -36,7 +36,7 @@ module row_gate_proof (
     .t1_valid        (t1_valid),
     .t1_warp         (t1_warp),
     .t1_register     (t1_register),
-    .lookup_warp     (lookup_warp),
+    .lookup_select   (16'd1 << lookup_warp),
     .lookup_register (lookup_register),
     .lookup_pending  (lookup_pending)
   );
