@@ -11,6 +11,11 @@ module isu_counters (
   for (genvar i = 0; i < 8; i++) begin : g_counter
     logic        counter_clock;
     logic [31:0] value;
+    logic [2:0]  segment_full;
+    logic [2:0]  segment_full_next;
+    logic [31:0] ones_below;
+    logic [31:0] incremented;
+    logic [31:0] value_next;
 
     // own gate for each counter: all 256 counter flops clocked every cycle in the power report
     isu_clock_gate u_counter_gate (
@@ -20,17 +25,60 @@ module isu_counters (
       .gated_clock (counter_clock)
     );
 
+    // increment in 8-bit segments
+    // a bit toggles when every bit below it is one. the lower segments are tested through
+    // their registered all-ones flags, so the carry never ripples through 32 bits.
+    always_comb begin
+      for (int b = 0; b < 32; b++) begin
+        ones_below[b] = 1'b1;
+        for (int s = 0; s < b / 8; s++)
+          ones_below[b] &= segment_full[s];
+        for (int l = 8 * (b / 8); l < b; l++)
+          ones_below[b] &= value[l];
+      end
+    end
+
+    assign incremented = value ^ ones_below;
+
     // a write in the cycle of an event leaves the written value
-    always_ff @(posedge counter_clock) begin
+    always_comb begin
       if (reset) begin
-        value <= 32'd0;
+        value_next = 32'd0;
       end
       else if (write_enable[i]) begin
-        value <= write_data;
+        value_next = write_data;
       end
       else if (event_pulse[i]) begin
-        value <= value + 32'd1;
+        value_next = incremented;
       end
+      else begin
+        value_next = value;
+      end
+    end
+
+    // each flag is the all-ones test of the value loaded with it, so it is exact whenever
+    // the counter is. the event picks the test of the incremented value, as it picks that
+    // value itself, and stays the last select on both.
+    always_comb begin
+      for (int s = 0; s < 3; s++) begin
+        if (reset) begin
+          segment_full_next[s] = 1'b0;
+        end
+        else if (write_enable[i]) begin
+          segment_full_next[s] = &write_data[8*s +: 8];
+        end
+        else if (event_pulse[i]) begin
+          segment_full_next[s] = &incremented[8*s +: 8];
+        end
+        else begin
+          segment_full_next[s] = &value[8*s +: 8];
+        end
+      end
+    end
+
+    always_ff @(posedge counter_clock) begin
+      value <= value_next;
+      segment_full <= segment_full_next;
     end
 
     assign count[i] = value;

@@ -28,8 +28,11 @@ module isu_detect (
   logic [5:0]  w0_reg;
   logic [31:0] w0_mask;
   logic [31:0] w0_lane [LANES];
+  logic [2:0]  w0_block_borrow;
+  logic [2:1]  w0_block_equal;
 
   logic [LANES-3:0] difference_equal;
+  logic [3:0]       borrow_in;
   logic [31:0]      stride;
   logic             linear;
   logic             stride_zero;
@@ -88,6 +91,10 @@ module isu_detect (
     w0_mask <= wb_mask;
     for (int i = 0; i < LANES; i++)
       w0_lane[i] <= wb_data[32*i +: 32];
+    for (int j = 0; j < 3; j++)
+      w0_block_borrow[j] <= wb_data[32 + 8*j +: 8] < wb_data[8*j +: 8];
+    for (int j = 1; j < 3; j++)
+      w0_block_equal[j] <= wb_data[32 + 8*j +: 8] == wb_data[8*j +: 8];
   end
 
   // the differences d[i+1] - d[i] and d[i+2] - d[i+1] are equal modulo 2^32
@@ -99,8 +106,21 @@ module isu_detect (
       difference_equal[i] = sum_equals(w0_lane[i], w0_lane[i + 2], {w0_lane[i + 1][30:0], 1'b0});
   end
 
+  // stride in 8-bit blocks
+  // the borrow out of each block of lane 1 minus lane 0 is compared as the lanes enter the
+  // register, where the writeback input leaves time, so each block subtracts with a borrow
+  // in from flops and no borrow ripples through all 32 bits
+  assign borrow_in[0] = 1'b0;
+  assign borrow_in[1] = w0_block_borrow[0];
+  assign borrow_in[2] = w0_block_borrow[1] | (w0_block_equal[1] & w0_block_borrow[0]);
+  assign borrow_in[3] = w0_block_borrow[2] | (w0_block_equal[2] & w0_block_borrow[1]) | (w0_block_equal[2] & w0_block_equal[1] & w0_block_borrow[0]);
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      stride[8*j +: 8] = w0_lane[1][8*j +: 8] - w0_lane[0][8*j +: 8] - 8'(borrow_in[j]);
+  end
+
   // tag decision
-  assign stride = w0_lane[1] - w0_lane[0];
   assign linear = &difference_equal;
   assign stride_zero = w0_lane[1] == w0_lane[0];
   assign qualified = w0_valid & detect_enable & (&w0_mask) & linear;

@@ -43,6 +43,10 @@ module isu_dispatch (
     logic             port_ready;
     logic             output_valid;
     logic [WIDTH-1:0] output_payload;
+    logic [WIDTH-1:0] output_load;
+    logic [WIDTH-1:0] output_hold;
+    logic             output_stay;
+    logic             output_fill;
     logic [WIDTH-1:0] port_payload;
     logic [WIDTH-1:0] push_payload;
     logic [WIDTH-1:0] waiting_payload [3];
@@ -81,9 +85,11 @@ module isu_dispatch (
       logic             entry_clock;
       logic [WIDTH-1:0] payload;
 
+      // an entry takes every push at the write pointer, also one that goes straight to the
+      // output register into a free entry, so that no ready reaches this gate enable
       isu_clock_gate u_entry_gate (
         .clock       (clock),
-        .enable      (reset | (push & ~push_direct & (write_pointer == 2'(e)))),
+        .enable      (reset | (push & (write_pointer == 2'(e)))),
         .test_enable (scan_en),
         .gated_clock (entry_clock)
       );
@@ -124,31 +130,46 @@ module isu_dispatch (
     end
 
     // output register
+    // the gate runs while the register is valid or takes a push, and the port's ready
+    // selects hold or load at the flop inputs, because a gate enable has no time left
+    // for an input from the port
     isu_clock_gate u_output_gate (
       .clock       (clock),
-      .enable      (reset | output_free),
+      .enable      (reset | output_valid | push),
       .test_enable (scan_en),
       .gated_clock (output_clock)
     );
 
     // the data are cleared with the valid bit, so the ports come straight from flops
-    always_ff @(posedge output_clock) begin
+    always_comb begin
       if (reset) begin
-        output_payload <= '0;
+        output_load = '0;
       end else if (~waiting_empty) begin
-        output_payload <= head_payload;
+        output_load = head_payload;
       end else if (push) begin
-        output_payload <= push_payload;
+        output_load = push_payload;
       end else begin
-        output_payload <= '0;
+        output_load = '0;
       end
     end
+
+    // the hold term is built from gates rather than a multiplexer, so that synthesis does
+    // not turn the port's ready back into a flop enable
+    assign output_stay = output_valid & ~reset;
+    assign output_hold = (output_payload & {WIDTH{output_stay}}) | (output_load & {WIDTH{~output_stay}});
+
+    always_ff @(posedge output_clock) begin
+      output_payload <= port_ready ? output_load : output_hold;
+    end
+
+    // valid bit
+    assign output_fill = push | ~waiting_empty;
 
     always_ff @(posedge clock) begin
       if (reset) begin
         output_valid <= 1'b0;
-      end else if (output_free) begin
-        output_valid <= push | ~waiting_empty;
+      end else begin
+        output_valid <= output_fill | (output_valid & ~port_ready);
       end
     end
 

@@ -16,6 +16,13 @@ REVISION_1_2 = os.path.join(here, "revision_1_2")
 
 # proof: sources of rtl/, sources of revision 1.2 renamed with the prefix reference_, bad input
 proofs = {
+    "operand_hold": (["isu_operand.sv"], ["isu_operand.sv"], "operand_hold_bad.patch"),
+    "refill_buffer": (["isu_ibuf.sv"], ["isu_ibuf.sv"], "refill_buffer_bad.patch"),
+    "refill_lookup": (["isu_tag_table.sv", "isu_scoreboard.sv"], ["isu_tag_table.sv", "isu_scoreboard.sv"],
+                      "refill_lookup_bad.patch"),
+    "counters": (["isu_counters.sv"], ["isu_counters.sv"], "counters_bad.patch"),
+    "detect": (["isu_detect.sv"], ["isu_detect.sv"], "detect_bad.patch"),
+    "dispatch": (["isu_dispatch.sv"], ["isu_dispatch.sv"], "dispatch_bad.patch"),
 }
 
 parser = argparse.ArgumentParser()
@@ -26,6 +33,8 @@ parser.add_argument("--jobs", type=int, default=2, help="proofs at a time, two s
 parser.add_argument("--timeout", type=int, default=600)
 arguments = parser.parse_args()
 names = arguments.names or list(proofs)
+if not names:
+    sys.exit("grade proof: ERROR, no proof is configured")
 
 
 def setup(name, bad):
@@ -86,12 +95,12 @@ def run(job):
     # from reset, and a failed induction step alone does not count.
     if not bad:
         proved = ("successful proof by k-induction" in text
-                  or re.search(r"engine_\d+: Status returned by engine: pass", text))
+                  or re.search(r"engine_\d+: Status returned by engine: pass", text, re.I))
         if proved and "DONE (PASS, rc=0)" in text:
             return True, f"{label}: PROVED in {seconds:.0f} s"
         return False, f"{label}: NOT PROVED in {seconds:.0f} s, see {where}"
     failed = re.search(r"failed assertion \S+ at (\S+)(?: step (\d+))?", text)
-    trace = "counterexample trace [basecase]" in text or re.search(r"engine_\d+: Status returned by engine: FAIL", text)
+    trace = "counterexample trace [basecase]" in text or re.search(r"engine_\d+: Status returned by engine: fail", text, re.I)
     if "DONE (FAIL" in text and trace:
         where_failed = f"{failed.group(1)} at step {failed.group(2) or 0}" if failed else "an assertion"
         return True, f"{label}: FAILED as it must, {where_failed} in {seconds:.0f} s, see {where}"
