@@ -39,6 +39,10 @@ module isu_select (
   logic [2:0]  scalar_credit;
   logic        vector_credit_ok;
   logic        scalar_credit_ok;
+  logic        vector_credit_any;
+  logic        vector_credit_many;
+  logic        scalar_credit_any;
+  logic        scalar_credit_many;
 
   logic w2_compressed;
   logic w2_affine;
@@ -46,8 +50,12 @@ module isu_select (
   logic t1_affine;
 
   // the grant of the previous cycle is charged in the register read stage, so it is taken off here
-  assign vector_credit_ok = (vector_credit != 3'd0) & ~(vector_charge & (vector_credit == 3'd1));
-  assign scalar_credit_ok = (scalar_credit != 3'd0) & ~(scalar_charge & (scalar_credit == 3'd1));
+  assign vector_credit_any = vector_credit != 3'd0;
+  assign vector_credit_many = vector_credit > 3'd1;
+  assign scalar_credit_any = scalar_credit != 3'd0;
+  assign scalar_credit_many = scalar_credit > 3'd1;
+  assign vector_credit_ok = vector_charge ? vector_credit_many : vector_credit_any;
+  assign scalar_credit_ok = scalar_charge ? scalar_credit_many : scalar_credit_any;
 
   assign w2_compressed = (w2_tag == UNIFORM) | (w2_tag == AFFINE);
   assign w2_affine = (w2_tag == AFFINE);

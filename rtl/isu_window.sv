@@ -22,7 +22,6 @@ module isu_window #(
   input  logic [1:0]  t1_tag,
 
   input  logic [15:0] grant,
-  input  logic [15:0] head_scalar,
 
   output logic [15:0] head_waiting,
   output logic [15:0] head_new,
@@ -32,20 +31,18 @@ module isu_window #(
 
   input  logic [15:0] read_select,
   output logic [63:0] read_inst,
-  output logic [7:0]  read_tag,
-  output logic        read_scalar,
-  output logic [3:0]  read_need
+  output logic [7:0]  read_tag
 );
 
   localparam int WARPS = 16;
 
   logic [63:0] issued_inst [WARPS];
   logic [7:0]  issued_tag [WARPS];
-  logic        issued_scalar [WARPS];
-  logic [3:0]  issued_need [WARPS];
 
+  logic [WARPS-1:0] fill_select;
   logic [5:0]  fill_register [4];
   logic        fill_grant;
+  logic [6:0]  head_dst [WARPS];
   logic [5:0]  fill_head_dst;
   logic        fill_head_dst_valid;
   logic [7:0]  fill_tag_next;
@@ -56,18 +53,29 @@ module isu_window #(
   assign fill_register[1] = fill_inst[19:14];
   assign fill_register[2] = fill_inst[26:21];
   assign fill_register[3] = fill_inst[5:0];
-  assign fill_grant = grant[fill_warp];
-  assign fill_head_dst = head_fields[fill_warp][5:0];
-  assign fill_head_dst_valid = head_fields[fill_warp][6];
+
+  always_comb begin
+    fill_head_dst = 6'd0;
+    fill_head_dst_valid = 1'b0;
+    for (int w = 0; w < WARPS; w++) begin
+      fill_select[w] = fill_warp == 4'(w);
+      fill_head_dst = fill_head_dst | ({6{fill_select[w]}} & head_dst[w][5:0]);
+      fill_head_dst_valid = fill_head_dst_valid | (fill_select[w] & head_dst[w][6]);
+    end
+  end
+
+  assign fill_grant = (grant & fill_select) != 16'd0;
 
   for (genvar f = 0; f < 4; f++) begin : g_fill_field
     logic w2_match;
     logic t1_match;
-    logic grant_match;
+    logic dst_match;
+    logic kept;
 
     assign w2_match = w2_valid & (w2_warp == fill_warp) & (w2_register == fill_register[f]);
     assign t1_match = t1_valid & (t1_warp == fill_warp) & (t1_register == fill_register[f]);
-    assign grant_match = fill_grant & fill_head_dst_valid & (fill_head_dst == fill_register[f]);
+    assign dst_match = fill_head_dst_valid & (fill_head_dst == fill_register[f]);
+    assign kept = fill_pending[f] & ~w2_match & ~t1_match;
 
     always_comb begin
       if (w2_match) begin
@@ -79,7 +87,7 @@ module isu_window #(
       end
     end
 
-    assign fill_pending_next[f] = grant_match | (fill_pending[f] & ~w2_match & ~t1_match);
+    assign fill_pending_next[f] = fill_grant ? (kept | dst_match) : kept;
   end
 
   for (genvar w = 0; w < WARPS; w++) begin : g_warp
@@ -87,36 +95,37 @@ module isu_window #(
     logic        w2_here;
     logic        t1_here;
     logic        state_clock;
-    logic [1:0]  head_index;
-    logic [1:0]  issued_index;
-    logic [5:0]  head_dst;
-    logic        head_dst_valid;
+    logic [ISSUE_DEPTH-1:0] head;
+    logic [ISSUE_DEPTH-1:0] head_advanced;
+    logic [ISSUE_DEPTH-1:0] issued;
+    logic [ISSUE_DEPTH-1:0] fill_at;
 
     logic [63:0] entry_inst [ISSUE_DEPTH];
     logic [7:0]  entry_tag [ISSUE_DEPTH];
     logic [3:0]  entry_pending [ISSUE_DEPTH];
-    logic        entry_scalar [ISSUE_DEPTH];
-    logic [3:0]  entry_need [ISSUE_DEPTH];
     logic        entry_waiting [ISSUE_DEPTH];
 
-    assign fill_here = fill_valid & (fill_warp == 4'(w));
+    assign fill_here = fill_valid & fill_select[w];
     assign w2_here = w2_valid & (w2_warp == 4'(w));
     assign t1_here = t1_valid & (t1_warp == 4'(w));
 
-    always_ff @(posedge clock) begin
-      if (reset) begin
-        head_index <= 2'd0;
-      end else if (grant[w]) begin
-        if (head_index == 2'(ISSUE_DEPTH - 1)) begin
-          head_index <= 2'd0;
-        end else begin
-          head_index <= head_index + 2'd1;
-        end
-      end
+    // One-hot head, so that the grant moves it without an adder and every head select is one AND
+    // term of a register. The entry before the head has a pointer of its own, which halves the
+    // load on the head pointer.
+    for (genvar e = 0; e < ISSUE_DEPTH; e++) begin : g_pointer
+      assign head_advanced[e] = head[(e + ISSUE_DEPTH - 1) % ISSUE_DEPTH];
+      assign fill_at[e] = fill_entry == 2'(e);
     end
 
-    // entry granted last, still in the register read stage
-    assign issued_index = (head_index == 2'd0) ? 2'(ISSUE_DEPTH - 1) : head_index - 2'd1;
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        head <= ISSUE_DEPTH'(1);
+        issued <= ISSUE_DEPTH'(1 << (ISSUE_DEPTH - 1));
+      end else if (grant[w]) begin
+        head <= head_advanced;
+        issued <= head;
+      end
+    end
 
     // head and issued entry
     always_comb begin
@@ -126,27 +135,27 @@ module isu_window #(
       head_pending[w] = 4'd0;
       issued_inst[w] = 64'd0;
       issued_tag[w] = 8'd0;
-      issued_scalar[w] = 1'b0;
-      issued_need[w] = 4'd0;
       for (int e = 0; e < ISSUE_DEPTH; e++) begin
-        if (head_index == 2'(e)) begin
-          head_waiting[w] = entry_waiting[e];
-          head_fields[w] = entry_inst[e][30:0];
-          head_tag[w] = entry_tag[e];
-          head_pending[w] = entry_pending[e];
-        end
-        if (issued_index == 2'(e)) begin
-          issued_inst[w] = entry_inst[e];
-          issued_tag[w] = entry_tag[e];
-          issued_scalar[w] = entry_scalar[e];
-          issued_need[w] = entry_need[e];
-        end
+        head_waiting[w] = head_waiting[w] | (head[e] & entry_waiting[e]);
+        head_fields[w] = head_fields[w] | ({31{head[e]}} & entry_inst[e][30:0]);
+        head_tag[w] = head_tag[w] | ({8{head[e]}} & entry_tag[e]);
+        head_pending[w] = head_pending[w] | ({4{head[e]}} & entry_pending[e]);
+        issued_inst[w] = issued_inst[w] | ({64{issued[e]}} & entry_inst[e]);
+        issued_tag[w] = issued_tag[w] | ({8{issued[e]}} & entry_tag[e]);
       end
     end
 
-    assign head_new[w] = fill_here & (fill_entry == head_index);
-    assign head_dst = head_fields[w][5:0];
-    assign head_dst_valid = head_fields[w][6];
+    assign head_new[w] = fill_here & ((fill_at & head) != '0);
+
+    // The window's own copy of the head destination is selected through the issued pointer, one
+    // entry behind the head, so that the select's head fields and the head pointer keep a light
+    // load.
+    always_comb begin
+      head_dst[w] = 7'd0;
+      for (int e = 0; e < ISSUE_DEPTH; e++) begin
+        head_dst[w] = head_dst[w] | ({7{issued[e]}} & entry_inst[(e + 1) % ISSUE_DEPTH][6:0]);
+      end
+    end
 
     // tag and pending state changes only on a fill, a commit or a possible grant of this warp
     isu_clock_gate u_state_gate (
@@ -158,21 +167,17 @@ module isu_window #(
 
     for (genvar e = 0; e < ISSUE_DEPTH; e++) begin : g_entry
       logic        fill_this;
-      logic        grant_this;
       logic        inst_clock;
       logic [63:0] inst;
       logic [7:0]  tag;
       logic [3:0]  pending;
-      logic        scalar;
-      logic [3:0]  need;
-      logic [3:0]  need_next;
       logic        waiting;
       logic [5:0]  register [4];
       logic [7:0]  tag_next;
-      logic [3:0]  pending_next;
+      logic [3:0]  pending_kept;
+      logic [3:0]  pending_granted;
 
-      assign fill_this = fill_here & (fill_entry == 2'(e));
-      assign grant_this = grant[w] & (head_index == 2'(e));
+      assign fill_this = fill_here & fill_at[e];
 
       isu_clock_gate u_inst_gate (
         .clock       (clock),
@@ -190,7 +195,7 @@ module isu_window #(
           waiting <= 1'b0;
         end else if (fill_this) begin
           waiting <= 1'b1;
-        end else if (grant_this) begin
+        end else if (grant[w] & head[e]) begin
           waiting <= 1'b0;
         end
       end
@@ -201,14 +206,15 @@ module isu_window #(
       assign register[2] = inst[26:21];
       assign register[3] = inst[5:0];
 
+      // both next pending states are ready before the grant, which only selects between them
       for (genvar f = 0; f < 4; f++) begin : g_field
         logic w2_match;
         logic t1_match;
-        logic grant_match;
+        logic dst_match;
 
         assign w2_match = w2_here & (w2_register == register[f]);
         assign t1_match = t1_here & (t1_register == register[f]);
-        assign grant_match = grant[w] & head_dst_valid & (head_dst == register[f]);
+        assign dst_match = head_dst[w][6] & (head_dst[w][5:0] == register[f]);
 
         always_comb begin
           if (w2_match) begin
@@ -220,14 +226,9 @@ module isu_window #(
           end
         end
 
-        assign pending_next[f] = grant_match | (pending[f] & ~w2_match & ~t1_match);
+        assign pending_kept[f] = pending[f] & ~w2_match & ~t1_match;
+        assign pending_granted[f] = pending_kept[f] | dst_match;
       end
-
-      // bank reads in the register read stage, decided with the tags at the grant
-      assign need_next[0] = inst[13] & ((tag_next[1:0] == 2'b01) | (tag_next[1:0] == 2'b10));
-      assign need_next[1] = inst[20] & ((tag_next[3:2] == 2'b01) | (tag_next[3:2] == 2'b10));
-      assign need_next[2] = inst[27] & ((tag_next[5:4] == 2'b01) | (tag_next[5:4] == 2'b10));
-      assign need_next[3] = inst[6] & ((tag_next[7:6] == 2'b01) | (tag_next[7:6] == 2'b10)) & ~head_scalar[w];
 
       // a granted entry keeps the tags it was selected with
       always_ff @(posedge state_clock) begin
@@ -239,25 +240,13 @@ module isu_window #(
           pending <= fill_pending_next;
         end else if (waiting) begin
           tag <= tag_next;
-          pending <= pending_next;
-        end
-      end
-
-      always_ff @(posedge state_clock) begin
-        if (reset) begin
-          scalar <= 1'b0;
-          need <= 4'd0;
-        end else if (grant_this) begin
-          scalar <= head_scalar[w];
-          need <= need_next;
+          pending <= grant[w] ? pending_granted : pending_kept;
         end
       end
 
       assign entry_inst[e] = inst;
       assign entry_tag[e] = tag;
       assign entry_pending[e] = pending;
-      assign entry_scalar[e] = scalar;
-      assign entry_need[e] = need;
       assign entry_waiting[e] = waiting;
     end
   end
@@ -266,13 +255,9 @@ module isu_window #(
   always_comb begin
     read_inst = 64'd0;
     read_tag = 8'd0;
-    read_scalar = 1'b0;
-    read_need = 4'd0;
     for (int w = 0; w < WARPS; w++) begin
       read_inst = read_inst | ({64{read_select[w]}} & issued_inst[w]);
       read_tag = read_tag | ({8{read_select[w]}} & issued_tag[w]);
-      read_scalar = read_scalar | (read_select[w] & issued_scalar[w]);
-      read_need = read_need | ({4{read_select[w]}} & issued_need[w]);
     end
   end
 

@@ -106,8 +106,6 @@ module solofra_isu #(
   logic [15:0] read_select;
   logic [63:0] read_inst;
   logic [7:0]  read_tag;
-  logic        read_scalar;
-  logic [3:0]  read_need;
   logic        release_valid;
   logic [3:0]  release_warp;
 
@@ -290,7 +288,6 @@ module solofra_isu #(
     .t1_register  (t1_register),
     .t1_tag       (t1_tag),
     .grant        (grant),
-    .head_scalar  (head_scalar),
     .head_waiting (head_waiting),
     .head_new     (head_new),
     .head_fields  (head_fields),
@@ -298,9 +295,7 @@ module solofra_isu #(
     .head_pending (head_pending),
     .read_select  (read_select),
     .read_inst    (read_inst),
-    .read_tag     (read_tag),
-    .read_scalar  (read_scalar),
-    .read_need    (read_need)
+    .read_tag     (read_tag)
   );
 
   isu_select u_select (

@@ -23,6 +23,8 @@ proofs = {
     "counters": (["isu_counters.sv"], ["isu_counters.sv"], "counters_bad.patch"),
     "detect": (["isu_detect.sv"], ["isu_detect.sv"], "detect_bad.patch"),
     "dispatch": (["isu_dispatch.sv"], ["isu_dispatch.sv"], "dispatch_bad.patch"),
+    "select_loop_window": (["isu_window.sv"], ["isu_window.sv"], "select_loop_window_bad.patch"),
+    "select_loop_select": (["isu_select.sv"], ["isu_select.sv"], "select_loop_select_bad.patch"),
 }
 
 parser = argparse.ArgumentParser()
