@@ -52,6 +52,13 @@ top = "isu_hazard_tb"
 files = ["tb/isu_tb_pkg.sv", "tb/isu_tb_ahb.sv", "tests/bench/isu_hazard_tb.sv"]
 plusargs = ["+test=row", "+test=fill", "+test=reset", "+test=counters"]
 
+# a full instruction buffer and its refill, bank writes in held read cycles, and counter carries
+# and writes among events, at the ports
+[[extra_bench]]
+top = "isu_grade_tb"
+files = ["tb/isu_tb_pkg.sv", "tb/isu_tb_ahb.sv", "tests/bench/isu_grade_tb.sv"]
+plusargs = ["+test=buffer", "+test=held", "+test=segments", "+test=collide"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
