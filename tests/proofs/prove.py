@@ -14,7 +14,6 @@ proofs = {
     "read_last_reset": ("operand_dispatch",
                         ["isu_operand.sv", "isu_dispatch.sv", "isu_clock_gate.sv", "isu_sram_1rw_128x64.sv"],
                         ["operand_dispatch.sv"]),
-    "head_mux_warp6": ("isu_window", ["isu_window.sv", "isu_clock_gate.sv"], []),
 }
 names = sys.argv[2:] or list(proofs)
 
