@@ -329,3 +329,85 @@ worked through it.
      - ``make power-proofs`` (``scoreboard_lookup``, which needs no
        assumption on commits; the set-wins order fails a bounded check at
        step 3)
+
+Revision 1.3
+------------
+
+The plan of revision 1.3, a 1 GHz speed grade of revision 1.2 with the same
+function cycle for cycle, was reviewed against the requirements, the plan,
+the released design and the endpoint slacks of a clean rebuild of revision
+1.2. The budgets, the path classes, the power and IR arithmetic and the
+limits at 1.000 ns were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The bank-conflict hold is computed in R from the registered select,
+       through the 16:1 payload mux, the bank compares and the W2 and T1
+       write banks, and it masks the grant and enables the R-stage and X
+       stage registers. At 1.000 ns ``r_warp`` reads -61.9 ps, the window's
+       read needs -46.2 ps and the X gate enable -36.4 ps.
+     - high
+     - Each head's source banks, rows, read needs and read-to-read
+       conflicts are computed in S from registered head fields and loaded
+       with the grant. In R only the slots already read and the W2 and T1
+       write banks are checked, in the same cycle as before.
+     - ``make grade-proofs`` (``operand_hold``), the locked benches'
+       ``test=conflict``, and the select loop's and memory addresses'
+       slack by class in the run records
+   * - S2
+     - Every window ``tag`` endpoint starts at the refill arbiter's picked
+       warp: a 16:1 row select over the tag table, four 64:1 field muxes,
+       the W2 and T1 bypass. +49.2 ps at 1.111 ns is -58.4 ps at 1.000 ns,
+       and no change to the select loop touches it.
+     - high
+     - The picked warp is also registered in F0 as one-hot copies, one for
+       each half of a tag table row and one for the scoreboard's fill
+       lookup, so the row select needs no decode. The same-cycle bypass
+       stays in F1.
+     - ``make grade-proofs`` (``refill_buffer``, ``refill_lookup``), ``make
+       power-proofs``, and the refill class's slack in the run records
+   * - S3
+     - With only the entry gates freed of ``vec_ready``, the output
+       register's gate enable and ``output_valid`` still take it. A gate's
+       clock pin sees the edge about 151 ps before the mean arrival from
+       which the 560 ps budget counts, which leaves about 202 ps where 248
+       ps are needed.
+     - high
+     - No clock gate enable of the dispatch unit takes a port's ready. The
+       output register is clocked while it is valid or loaded, and the
+       ready selects hold or load at its flop inputs. The entries are
+       clocked on every push, which the power figure counts.
+     - ``make grade-proofs`` (``dispatch``), the locked benches'
+       backpressure cases, and the dispatch ready class in the run records
+   * - S4
+     - At about 58 mW both rails exceed the 2.4% limit at the register file
+       bank columns (VDD at placement 5, VSS at placement 6), and placements
+       1 and 2 come close. M1 to M4 are blocked over the banks and M5 is
+       about half supply metal.
+     - medium
+     - Strap pairs for both rails in M6 and M7 over the bank columns,
+       designed from the IR maps of the 16 analyses at the 1 GHz power, with
+       routing overflow over the columns checked.
+     - Both IR analyses at all eight placements at the 1 GHz power, and the
+       global route congestion over the columns, in the run records
+   * - S5
+     - The path table had been sized from the upper head pointer bit, which
+       never changes at depth 2, and understated the T0 class, whose live
+       worst is +37.1 ps at 1.111 ns (-70.5 ps at 1.000 ns) into the
+       window's pending bits through the T1 match.
+     - medium
+     - The table is rebuilt by class from the sign-off's endpoint slacks
+       (``make slack-classes``, which also gives the worst slack without
+       constant startpoints); head pointers sized to the depth, readiness
+       kept from registered state, and the next state selected by the
+       grant between precomputed values.
+     - ``make grade-proofs`` (``select_loop`` proofs) and the slack by class
+       before and after each RTL change in the run records

@@ -7,9 +7,11 @@ Hold, overflow and DRC are empty until the stage that measures them exists.
 Area is the placed standard-cell area without macros.
 
 The RTL was frozen at commit 215c6a4, after run r04 called for no RTL
-change, and revision 1.2 changes it again for power (r16). The outline at
-freeze is a die of 171.72 by 114.48 um, and every revision keeps it. From r04 on,
-slack and hold are the sign-off's own figures. The sign-off's figures of
+change, revision 1.2 changes it again for power (r16), and revision 1.3
+for a core clock of 1.000 ns (r19). The outline at freeze is a die of
+171.72 by 114.48 um, and every revision keeps it. From r04 on, slack and
+hold are the sign-off's own figures, except where a row names the flow's
+timer. The sign-off's figures of
 the last recorded run stand in ``signoff.csv``.
 
 .. list-table::
@@ -211,6 +213,29 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,103 (routed)
      - `r17_release`_
+   * - r18
+     - a60ef00
+     - revision 1.2's RTL at 1.000 ns through fill, layout settings for
+       the new period; IR of r17's layout at the 1 GHz power and a routed
+       trial of the bank column grid
+     - +28.0 (flow's timer)
+     - 0
+     - +6.2
+     - 2 gcell edges, free tracks left
+     - 382 (router, the outline sized from the netlist)
+     - 9,198 (routed)
+     - `r18_trial_1ghz`_
+   * - r19
+     - 1f6657e to e12202d
+     - revision 1.3's RTL changes in three layouts, each timed by the
+       sign-off's slack check
+     - +45.6, +30.6, +23.9
+     - 0
+     - +4.9, +5.1, +4.6
+     -
+     - 0 (router check)
+     -
+     - `r19_rtl_trials`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -229,3 +254,5 @@ the last recorded run stand in ``signoff.csv``.
 .. _r15_freeze_release: r15_freeze_release.rst
 .. _r16_power_recovery: r16_power_recovery.rst
 .. _r17_release: r17_release.rst
+.. _r18_trial_1ghz: r18_trial_1ghz.rst
+.. _r19_rtl_trials: r19_rtl_trials.rst
