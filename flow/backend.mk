@@ -235,11 +235,12 @@ POWER_NETLIST ?= $(BACKEND)/11_final.v
 POWER_CONFIG ?= signoff/power-func.toml
 POWER_BEFORE ?=
 POWER_BEFORE_NETLIST ?=
+POWER_BEFORE_CONFIG ?= $(POWER_CONFIG)
 .PHONY: power-report
 power-report:
 	@mkdir -p build/power
 	python3 flow/power_report.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) --config $(POWER_CONFIG) \
-	  $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/power/instances.tsv $(POWER_BEFORE_NETLIST)) \
+	  $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/power/instances.tsv $(POWER_BEFORE_NETLIST) --compare-config $(POWER_BEFORE_CONFIG)) \
 	  --output build/power/$(notdir $(POWER_RUN)).rst
 
 # setup slack at SS of the enables of the scoreboard row and counter clock gates

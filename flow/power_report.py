@@ -718,6 +718,7 @@ def main():
                         help="an earlier run to compare with, shown as before")
     parser.add_argument("--compare-report", type=Path, help="report.json of the earlier run")
     parser.add_argument("--config", type=Path, help="power configuration whose macro_mw the rule share must match")
+    parser.add_argument("--compare-config", type=Path, help="the earlier run's power configuration (default: --config)")
     parser.add_argument("--clock", action="append", help="clock port (default: the clocks of the power check)")
     parser.add_argument("--output", type=Path, help="file to write the tables to, as well as standard output")
     arguments = parser.parse_args()
@@ -727,7 +728,7 @@ def main():
     if arguments.compare:
         instances, netlist = arguments.compare
         before = Design(instances, netlist, arguments.compare_report or report_beside(instances),
-                        arguments.config, arguments.clock)
+                        arguments.compare_config or arguments.config, arguments.clock)
         text = compared(before, after)
     else:
         text = single(after)
