@@ -14,6 +14,11 @@ proc say {line} {
 # every pin from the clock ports through buffers, inverters, clock gates and the roots' muxes
 # down to the clock pins of registers and memories, and the group of each register
 set clock_cells {BUF* INV* CKINV* ICG* AO22*}
+# the database escapes the brackets of bus registers and the timer does not, so names are
+# compared without escapes
+proc unescaped {name} {
+  string map {\\ {}} $name
+}
 set network_pins {}
 set register_group [dict create]
 set roots [lsort -dictionary [lmap cell [get_cells u_clock_test.u_core_root_*.u_mux_cell] {get_full_name $cell}]]
@@ -49,7 +54,7 @@ foreach root $roots group {0 1 2 3 fabric} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        dict set register_group "[$inst getName]/[[$iterm getMTerm] getName]" $group
+        dict set register_group [unescaped "[$inst getName]/[[$iterm getMTerm] getName]"] $group
       } elseif {[$inst findITerm Y] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
         set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm GCLK]}]
         if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
@@ -58,6 +63,8 @@ foreach root $roots group {0 1 2 3 fabric} {
   }
 }
 set register_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+set timed_registers [dict create]
+foreach pin $register_pins { dict set timed_registers [unescaped $pin] 1 }
 say "clock network: [llength [lsort -unique $network_pins]] pins, [llength $register_pins] register clock pins"
 
 # insertion delay and skew
@@ -96,29 +103,41 @@ foreach mode $modes {
     # clock's period. in shift the groups take edges 2.5 ns apart by design and have no path
     # between them, so their offsets are only reported.
     set means {}
+    set counts {}
     foreach group {0 1 2 3} {
       set clock [expr {$mode eq "func" ? "core_clk" : "group_clk$group"}]
       if {![dict exists $latencies $clock]} {
         lappend means "-"
+        lappend counts 0
         continue
       }
       set edge [rise_edge $clock]
       set values {}
       foreach entry [dict get $latencies $clock] {
         lassign $entry pin latency
-        if {[dict exists $register_group $pin] && [dict get $register_group $pin] eq $group} { lappend values [expr {$latency - $edge}] }
+        set name [unescaped $pin]
+        if {[dict exists $register_group $name] && [dict get $register_group $name] eq $group} { lappend values [expr {$latency - $edge}] }
       }
       lappend means [expr {[llength $values] ? [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}]
+      lappend counts [llength $values]
+    }
+    # every timed register of a group counts, so a name that fails to match shows as a short group
+    set grouped 0
+    dict for {name group} $register_group {
+      if {$group in {0 1 2 3} && [dict exists $timed_registers $name]} { incr grouped }
     }
     set known [lsearch -all -inline -not $means "-"]
     set spread [expr {[llength $known] > 1 ? [tcl::mathfunc::max {*}$known] - [tcl::mathfunc::min {*}$known] : 0.0}]
     set port_clock [expr {$mode eq "func" ? "core_clk" : "test_clk"}]
     set window [expr {0.05 * [get_property [get_clocks $port_clock] period]}]
-    set line [format "groups %s %s: mean latency %s ps, spread %.1f ps" $mode $corner [join $means " "] $spread]
+    set line [format "groups %s %s: mean latency %s ps over %s registers, spread %.1f ps" $mode $corner [join $means " "] [join $counts " "] $spread]
     if {$mode eq "shift"} {
       say "$line, reported only"
     } elseif {[llength $known] < 4} {
       say "$line, FAIL: a group has no registers"
+      incr failures
+    } elseif {[tcl::mathop::+ {*}$counts] != $grouped} {
+      say "$line, FAIL: $grouped registers lie in the groups' trees"
       incr failures
     } elseif {$spread > $window} {
       say [format "%s, FAIL: over %.1f ps" $line $window]
