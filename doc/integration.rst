@@ -11,8 +11,9 @@ margins in the specification.
 
 The figures in this manual come from run r13, the whole sign-off of a clean
 rebuild of commit e30eec7 with the release bars. Revision 1.1, an ECO on that
-layout, and revision 1.2, a new layout with lower power, are described in
-their own sections, with figures from runs r15 and r17.
+layout, revision 1.2, a new layout with lower power, and revision 1.3, its
+1 GHz speed grade, are described in their own sections, with figures from
+runs r15, r17 and r20.
 
 Hand-off views
 --------------
@@ -544,8 +545,76 @@ order, the outline, the power mesh on M8 and M9 and so the bump placements,
 the constraints of all three modes, the register map and the behaviour at
 every port.
 
+Revision 1.3
+------------
+
+Revision 1.3 is a 1 GHz speed grade of revision 1.2. It keeps the ports
+and their pin shapes, layers and order, the outline, the macros and their
+places, the power mesh on M8 and M9 and so the bump placements, the
+register map (``ID`` still reads 0x4953_5502) and the behaviour at every
+port in every cycle. A shader core can take either grade into the same
+place, and its performance model does not change. The revision is a new
+layout built from the sources, so every view is written again, and ``make
+signoff`` at the revision's commit writes them into ``build/views`` under
+the same names.
+
+For the chip the revision changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision 1.2 (r17)
+     - Revision 1.3 (r20)
+   * - ``core_clk`` period at SS
+     - 1.111 ns
+     - 1.000 ns
+   * - functional workload
+     - 51.6 mW
+     - 57.9 mW
+   * - scan shift workload
+     - 10.1 mW
+     - 10.6 mW
+   * - worst static drop, functional
+     - 2.23% (VDD, placement 5)
+     - 2.39% (VDD, placement 5)
+   * - ``core_clk`` insertion at SS
+     - 279.4 to 322.7 ps, mean 295.5
+     - 308.6 to 347.1 ps, mean 322.1
+   * - ``core_clk`` insertion at FF
+     - 165.2 to 195.8 ps, mean 176.5
+     - 183.3 to 206.9 ps, mean 192.8
+   * - ``fabric_clk`` insertion at SS
+     - 98.0 to 113.1 ps, mean 107.4
+     - 105.3 to 120.3 ps, mean 114.7
+   * - hold at FF inside the block
+     - +6.5 ps
+     - +3.9 ps (capture and shift), +6.1 ps (func)
+   * - cells in each scan chain
+     - 665 or 666
+     - 665 or 666
+
+The port budgets stay in picoseconds, so each interface gives the block the
+same delay outside it as before, and the block's share of the core cycle
+shrinks by 111 ps. The hand-off constraints and the timing models carry the
+1.000 ns period, the new insertion delays in their arcs and the new port
+timing; the shader core's tree should be balanced to the new means. The
+functional power is the energy of a cycle at the shorter period, with each
+memory at 1.78 mW when accessed every cycle. The chain description lists
+the new order of the cells in every chain. The constraints of capture and
+shift are unchanged.
+
 Release status
 --------------
+
+Revision 1.3 is not yet released. Its working build, run r20, gave SIGNOFF
+PASS for ``isu_1ghz`` with both goals met (57.9 mW and +28.6 ps), but the
+shift workload takes 10.6 mW against the 10.3 mW that the revision keeps
+from revision 1.1, and the release run from a clean checkout with the
+release bars has not been run. Its figures above are those of r20. The
+worst functional drop, 2.39% against 2.4%, leaves little room for a chip
+whose bumps or package add to it.
 
 Revision 1.2 is commit 1c2dce3, and it is signed off. Run r17, a ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with

@@ -236,6 +236,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check)
      -
      - `r19_rtl_trials`_
+   * - r20
+     - 82f6698
+     - revision 1.3: whole sign-off of ``isu_1ghz`` with ``--record``: PASS,
+       57.90 mW; the shift power bound missed (10.58 mW), the clock report
+       fixed and rerun
+     - +28.6
+     - 0
+     - +3.9
+     -
+     - 0 (router check and kit deck)
+     - 9,512 (routed)
+     - `r20_signoff_1ghz`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -256,3 +268,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r17_release: r17_release.rst
 .. _r18_trial_1ghz: r18_trial_1ghz.rst
 .. _r19_rtl_trials: r19_rtl_trials.rst
+.. _r20_signoff_1ghz: r20_signoff_1ghz.rst

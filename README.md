@@ -7,33 +7,48 @@ issues one instruction per core cycle, either to the scalar pipe with
 compressed operands or to the vector operand collectors. A writeback
 detector tags every full-mask vector result that forms base plus lane index
 times stride. The block is flat, in ASAP7, runs at 900 MHz at SS (0.63 V,
-100 C), and holds about 50,000 cells and nine SRAM macros. A shader core has
+100 C), with a 1 GHz speed grade (revision 1.3), and holds about 50,000
+cells and nine SRAM macros. A shader core has
 four of them and the chip 384.
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed design of revision 1.2, runs r16 and r17 (die 171.7 by 114.5 um): the eight affine register
+*Routed design of revision 1.3, run r20 (die 171.7 by 114.5 um): the eight affine register
 file banks in two columns with their pins facing inward, the instruction
 buffer at the north, signals on M1 to M7. Drawn by `flow/images.tcl` and
 reduced (`make doc/images/routed.png`).*
 
 ## Status
 
-Revision 1.2 keeps the function and register map of revision 1.1 and lowers
-the power of the functional workload from 53.2 to 51.6 mW. The scoreboard
-rows and the event counters get exact clock gates, the clock tree's leaf
-buffers are sized to their clusters, and a recovery stage after routing
-removes buffers and downsizes cells where setup at SS keeps more than 20 ps.
-It is built from the sources, on the same outline, pins and power mesh as
-release 1.0.1. Run r17, a `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 1c2dce3 with an empty build folder, gave SIGNOFF PASS for `isu` with
-30 checks passed, the power goal met, and every check of the project passed:
-both IR analyses at all eight bump placements, the shift power bound, the
-clock report, the floorplan and scan targets, the checks of every view and
-the scan shift simulation of all 16 chains. It took 97 minutes and peaked at
-31.9 GB of memory. Revision 1.2 is therefore **signed off**. The record of
-run r16 gives the tries that led there, and the specification's section
-Revision 1.2 gives the power by part and by unit before and after.
+Revision 1.3 is a 1 GHz speed grade of revision 1.2: the same function
+cycle for cycle at every port, the same register map, ports, pins, outline
+and macros, closed with the core clock at 1.000 ns at SS. `make signoff`
+builds it as level `isu_1ghz`. The bank-conflict hold, the refill lookup,
+the select loop, the counters, the dispatch ready and the detector's stride
+were restructured so that their decisions start at registers, each unit
+proved equal to revision 1.2's from reset; the layout places SLVT where
+the slack calls for it, and the power grid has strap pairs over the
+register file bank columns. The specification's section Revision 1.3 gives
+the path classes, the changes and their results.
+
+Run r20, the working build of commit 82f6698 with `--record`, gave
+**SIGNOFF PASS for `isu_1ghz`** with 29 checks passed and both goals met
+(57.90 mW of at most 59.0, setup +28.6 ps of at least +10 ps). Revision 1.3
+is **not signed off** yet:
+
+- the shift workload takes 10.58 mW against the 10.3 mW bound that the
+  revision keeps (`signoff/pending`), so the IR report step fails and the
+  IR reports of the views are not written;
+- the release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout with an empty build folder, has not been run on revision 1.3.
+
+In r20 every other check of the project passed on the final layout: both IR
+analyses at all eight placements, the clock report (rerun with the fixed
+group count, commit a927ca3), the floorplan and scan targets, the checks of the abstract, the netlist, the six
+hand-off constraint files and both timing models, and the scan shift
+simulation of all 16 chains from the views (run after the make target, which
+the IR report step had stopped before them).
+The make target peaked at 34.1 GB of memory.
 
 Earlier releases stay buildable from their commits:
 
@@ -41,54 +56,55 @@ Earlier releases stay buildable from their commits:
 |---|---|---|---|
 | 1.0.1 | e30eec7 | `make signoff` | r13, SIGNOFF PASS |
 | 1.1 (counter freeze, ECO on 1.0.1) | 24406da | `make signoff-freeze` | r15, SIGNOFF PASS for `isu_freeze` |
-| 1.2 (power recovery) | 1c2dce3 | `make signoff` | r17, SIGNOFF PASS |
+| 1.2 (power recovery) | 1c2dce3 | `make signoff` | r17, SIGNOFF PASS for `isu` |
 
 Release 1.0 (commit 3b82c3c, run r10) was not signed off, because of its
 timing models; release 1.0.1 replaced them on the same layout.
 
-The thinnest margins of revision 1.2 are hold at FF, +6.5 ps inside the
-block, which the chip's flat timing must confirm, the functional power,
-51.62 mW against the goal of 51.8, and setup at SS, +26.6 ps in func.
+The thinnest margins of revision 1.3 are the functional IR drop, 2.39%
+against 2.4%, hold at FF, +3.9 ps inside the block at the scalar result
+input in capture and shift, which the chip's flat timing must confirm, and
+setup at SS, +28.6 ps at the detector's new flags on the writeback input.
 
-The figures below come from run r17 on commit 1c2dce3, except where a row
-names an earlier run (r01 at 332eb3b). The commits after 1c2dce3 change
-documents and records only, and one comment of the Makefile.
+The figures below come from run r20 on commit 82f6698, except where a row
+names another run. The commits after it change the floorplan target's
+check, the mutant proof list, the clock report's group count, the power
+report's options and documents.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Functional power (revision 1.2) | at most 51.8 mW, the sign-off's goal | 51.62 mW, against 53.21 in revision 1.1 (r15) | met |
-| Shift power (revision 1.2) | at most revision 1.1's 10.3 mW | 10.13 mW | met |
-| Setup margin at SS (revision 1.2) | at least +10 ps in every mode | +26.6 ps in func, +110.3 ps in capture and shift | met |
-| Clock gate enables at SS | no negative slack | +124.1 ps at the scoreboard row gates, +136.5 ps at the counter gates (func, `make gate-slack`, r16 layout) | met |
-| Core clock at SS, setup | 1.111 ns, no negative slack | +26.6 ps in func, +110.3 ps in capture and shift (sign-off, SS) | met |
-| Hold, every mode, SS and FF | no negative slack | +6.5 ps at FF, +21.9 ps at SS | met |
-| Port budgets | the specification's budget per interface | every port within its budget (slack check, all modes and corners) | met |
-| Scan enable in capture | settles within one `test_clk` period | tree 208.6 to 352.4 ps at SS; slack +652.6 ps setup at SS, +52.4 ps hold at FF | met |
+| Functional power (revision 1.3) | at most 59.0 mW, the sign-off's goal | 57.90 mW, 57.9 pJ a cycle against 57.4 in revision 1.2 | met |
+| Shift power | at most revision 1.1's 10.3 mW | 10.58 mW | **missed** |
+| Setup margin at SS | at least +10 ps in every mode | +28.6 ps in func, +151.9 ps in capture and shift | met |
+| Core clock at SS, setup | 1.000 ns, no negative slack | +28.6 ps in func (sign-off, SS) | met |
+| Hold, every mode, SS and FF | no negative slack | +3.9 ps at FF, +17.8 ps at SS | met |
+| Port budgets | the specification's budget per interface, in ps | every port within its budget (slack check, all modes and corners) | met |
+| Scan enable in capture | settles within one `test_clk` period | tree 208.5 to 381.8 ps at SS; slack +687.2 ps setup at SS, +42.1 ps hold at FF | met |
+| Clock groups | mean arrivals within 5% of the port clock's period | 1.9 ps in func, 6.1 ps in capture at SS | met |
 | Issue rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Vector writeback rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Select to dispatch port | at most 5 cycles | 3 (`test=workload`) | met |
-| Synthesized cells | about 50,000 (at most 100,000) | 49,048 | met |
+| Synthesized cells | about 50,000 (at most 100,000) | 52,019 | met |
 | Issue-window depth | 1 to 3, nearest 50,000 cells | 2 (r01) | set |
-| Outline at RTL freeze | die at most 19,659 um2 (the specification's goal) | 171.72 by 114.48 um, 19,658.5 um2 | met |
-| Outline and utilization | 3:2 at 56% | 56.0% at the floorplan, 66.5% after routing | met |
-| SLVT share | at most 35% of cells | 690 of 62,998 cells, 1.1% (routed) | met |
-| Hold buffers | under 8% of cell area | 592.6 of 9,103.2 um2, 6.51% (routed) | met |
+| Outline | die at most 19,659 um2 (the specification's goal), the outline frozen with the RTL | 171.72 by 114.48 um, 19,658.5 um2 | met |
+| Utilization | 3:2 at 56% for the frozen netlist | 56.0% for the frozen netlist, 57.2% for revision 1.3's at the floorplan, 69.2% after routing | met |
+| SLVT share | at most 35% of cells | 6,332 of 68,326 cells, 9.3% (routed) | met |
+| Hold buffers | under 8% of cell area | 619.7 of 9,511.6 um2, 6.52% (routed) | met |
 | Scan chains | 16, balanced within 2% | 16 chains of 665 or 666 cells, 0.15% spread; the shift simulation passes all 16 on the final netlist of the views | met |
-| Static IR drop, functional | 2.4% at the simulated power, each rail, eight bump placements | 2.23% worst (VDD, placement 5) at 51.6 mW | met |
-| Static IR drop, shift | 2.4% at the simulated power, each rail, eight bump placements | 0.42% worst (VDD, placement 4) | met |
+| Static IR drop, functional | 2.4% at the simulated power, each rail, eight bump placements | 2.39% worst (VDD, placement 5) at 57.9 mW | met |
+| Static IR drop, shift | 2.4% at the simulated power, each rail, eight bump placements | 0.42% worst (VSS, placement 6) | met |
 | Router, DRC and LVS | no violation, the kit's deck | 0 router violations; drc and lvs pass | met |
-| Coverage | 90% of lines and branches | 100% and 100%, with the second bench | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal to the sources (`make mutant-proofs`) | met |
-| Clock gate proofs | each new enable covers every change of its registers; the fill lookup equals revision 1.1's | four proofs by k-induction, each seen to fail on a bad input (`make power-proofs`) | met |
+| Coverage | 90% of lines and branches | 100% and 100%, with the extra benches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; one survivor proved equal to the sources (`make mutant-proofs`), one unreachable and not proved (r19) | met |
+| Equivalence to revision 1.2 | each changed unit, cycle by cycle from reset | eight proofs, each seen to fail on a bad input (`make grade-proofs`) | met |
 | Equivalence | the final netlist against the synthesized netlist and the RTL | equiv and rtl pass | met |
-| Equivalence in CI | the last netlist of the CI flow proved | placed netlist proved through the global placement netlist | met |
-| Hand-off views | every view passes its check on one clean build | all pass; the timing models within tolerance at all 1,936 compared ports (largest 9.5 ps of 29.9 allowed at SS); five planted view faults caught | met |
+| Hand-off views | every view passes its check on one clean build | the abstract, netlist, six constraint files, both timing models (largest gap 11.8 ps of 28.2 allowed at SS) and the chain description pass; the IR reports are not written while the shift power bound is missed, and the release run is not run | open |
 
 The design is flat, so there is no hierarchy to time flat. The power and IR
 figures are estimates, since the memories have placeholder views. The
 analysis counts each memory at the power of its view plus the
-specification's figure, 39.9 mW in all for the functional workload against
-the 14.4 mW of the rule, so it overstates the memories' share.
+specification's figure, 44.2 mW in all for the functional workload against
+the 16.0 mW of the rule at 1 GHz, so it overstates the memories' share.
 
 ## RTL freeze
 
@@ -96,8 +112,10 @@ The RTL was frozen at commit 215c6a4 for release 1.0.1: the first whole
 sign-off (r04) called for no RTL change, and neither did r05 to r13, since
 their misses lay in the constraints, the scan enable buffering, the power
 mesh, the bench and the views. Revision 1.1 carried its RTL change as an
-ECO patch, and revision 1.2 changes the scoreboard and the counters, each
-change with its reason from the power report. A later RTL change needs a
+ECO patch, revision 1.2 changes the scoreboard and the counters, each
+change with its reason from the power report, and revision 1.3 restructures
+six units for the 1 GHz grade, each change with its reason from the path
+classes of revision 1.2's sign-off. A later RTL change needs a
 reason from a report, a review finding or a failing test. The outline at
 freeze is a die of 171.72 by 114.48 um (19,658.5 um2) with a core of 167.62
 by 110.16 um (18,464.6 um2), filled to 56.0% by cells and macros at the
@@ -110,8 +128,10 @@ sign-off judges.
 The main targets are `synth`, `floorplan`, `place`, `report`, `picture`,
 `cts`, `route`, `gds`, `views` (every hand-off view in `build/views`),
 `check-views`, `model-compare`, `model-interpolation`, `model-probe`,
-`power-report` (power by part and by unit of a sign-off run) and
-`gate-slack` (setup slack of the new clock gate enables). `make signoff`
+`power-report` (power by part and by unit of a sign-off run),
+`gate-slack` (setup slack of the clock gate enables), `slack-classes`
+(setup endpoints by path class) and `grade-proofs` (revision 1.3's units
+against revision 1.2's). `make signoff`
 runs the whole sign-off, then both IR analyses at every bump placement, the
 project's own clock and target checks on the final layout, and the views
 with their checks, which include the scan shift simulation. It runs the IR
@@ -126,9 +146,11 @@ documents, runs the reference model's self-test, runs the four-state reset
 check, takes the design through placement, checks the constraints in every
 mode, runs the early sign-off on the placed design, holds the layout to the
 floorplan and scan targets, proves the placed netlist equal to the RTL,
-runs the scan shift simulation, the mutant proofs and the proofs of the
-clock gate enables, and runs the sign-off's function checks (testbench,
-coverage and mutants, with the second bench of `tests/bench`).
+runs the scan shift simulation, the mutant proofs, the proofs of the
+clock gate enables and the proofs of revision 1.3's units (all but the
+window's, which takes about 15 minutes), and runs the sign-off's function
+checks (testbench, coverage and mutants, with the extra benches of
+`tests/bench`).
 
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis,
@@ -140,7 +162,7 @@ any, stand in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `solofra_isu` |
 | `sim/` | simulation models of the two SRAM macros |
-| `tb/`, `model/`, `tests/` | testbench, Python reference model, generated case tables, second bench, proofs, reset and scan checks |
+| `tb/`, `model/`, `tests/` | testbench, Python reference model, generated case tables, extra benches, proofs, reset and scan checks |
 | `constraints/` | SDC for the `func`, `capture` and `shift` modes |
 | `flow/` | layout stages, hand-off views and the flow's own checks |
 | `tools/` | everything that names the installed tools |
