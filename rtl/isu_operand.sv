@@ -92,6 +92,13 @@ module isu_operand (
   logic        capture_clock;
   logic [63:0] operand_hold [SLOTS];
 
+  logic [SLOTS-1:0] w2_same;
+  logic [SLOTS-1:0] t1_same;
+  logic [SLOTS-1:0] written;
+  logic [SLOTS-1:0] r_written;
+  logic [1:0]  r_written_tag [SLOTS];
+  logic [7:0]  payload_tag;
+
   logic        x_clock;
   logic [SLOTS-1:0] x_need;
   logic [7:0]  x_tag_stored;
@@ -123,10 +130,10 @@ module isu_operand (
       assign t1_match = t1_here & (t1_register == register[i]);
 
       always_comb begin
-        if (w2_match) begin
-          tag = w2_tag;
-        end else if (t1_match) begin
+        if (t1_match) begin
           tag = t1_tag;
+        end else if (w2_match) begin
+          tag = w2_tag;
         end else begin
           tag = head_tag[w][2*i +: 2];
         end
@@ -276,6 +283,31 @@ module isu_operand (
     end
   end
 
+  // A uniform or affine write of a register whose read still waits goes first, and the read then
+  // returns the written value, so the source also takes that write's tag. At most one write
+  // reaches a bank in a cycle.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_written
+    assign w2_same[i] = w2_valid & (w2_tag != 2'b00) & (w2_warp == r_warp) & (w2_register == {r_row[i], r_bank[i]});
+    assign t1_same[i] = t1_valid & (t1_tag != 2'b00) & (t1_warp == r_warp) & (t1_register == {r_row[i], r_bank[i]});
+    assign written[i] = pending_read[i] & (w2_same[i] | t1_same[i]);
+
+    always_ff @(posedge clock) begin
+      if (written[i]) begin
+        r_written_tag[i] <= w2_same[i] ? w2_tag : t1_tag;
+      end
+    end
+
+    assign payload_tag[2*i +: 2] = r_written[i] ? r_written_tag[i] : read_tag[2*i +: 2];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset | ~hold) begin
+      r_written <= 4'd0;
+    end else begin
+      r_written <= r_written | written;
+    end
+  end
+
   // affine register file banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [SLOTS-1:0] pending_here;
@@ -393,7 +425,7 @@ module isu_operand (
 
   always_ff @(posedge x_clock) begin
     x_inst <= read_inst;
-    x_tag_stored <= read_tag;
+    x_tag_stored <= payload_tag;
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_operand

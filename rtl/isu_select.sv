@@ -110,12 +110,12 @@ module isu_select (
       assign entry_affine = (entry_tag == AFFINE);
 
       always_comb begin
-        if (w2_match[s]) begin
-          compressed[s] = w2_compressed | ~field_valid[s];
-          affine[s] = w2_affine & field_valid[s];
-        end else if (t1_match[s]) begin
+        if (t1_match[s]) begin
           compressed[s] = t1_compressed | ~field_valid[s];
           affine[s] = t1_affine & field_valid[s];
+        end else if (w2_match[s]) begin
+          compressed[s] = w2_compressed | ~field_valid[s];
+          affine[s] = w2_affine & field_valid[s];
         end else begin
           compressed[s] = entry_compressed | ~field_valid[s];
           affine[s] = entry_affine & field_valid[s];

@@ -39,15 +39,16 @@ module isu_tag_table (
 
     logic [127:0] row;
 
-    // the two ports never write one register in the same cycle
+    // A vector writeback and a scalar result of one register can commit in one cycle, and the
+    // scalar result stands, so the T1 port comes first.
     always_ff @(posedge row_clock) begin
       for (int r = 0; r < 64; r++) begin
         if (reset) begin
           row[2*r +: 2] <= 2'b00;
-        end else if (w2_here & (w2_register == 6'(r))) begin
-          row[2*r +: 2] <= w2_tag;
         end else if (t1_here & (t1_register == 6'(r))) begin
           row[2*r +: 2] <= t1_tag;
+        end else if (w2_here & (w2_register == 6'(r))) begin
+          row[2*r +: 2] <= w2_tag;
         end
       end
     end

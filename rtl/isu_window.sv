@@ -78,10 +78,10 @@ module isu_window #(
     assign kept = fill_pending[f] & ~w2_match & ~t1_match;
 
     always_comb begin
-      if (w2_match) begin
-        fill_tag_next[2*f +: 2] = w2_tag;
-      end else if (t1_match) begin
+      if (t1_match) begin
         fill_tag_next[2*f +: 2] = t1_tag;
+      end else if (w2_match) begin
+        fill_tag_next[2*f +: 2] = w2_tag;
       end else begin
         fill_tag_next[2*f +: 2] = fill_tag[2*f +: 2];
       end
@@ -217,10 +217,10 @@ module isu_window #(
         assign dst_match = head_dst[w][6] & (head_dst[w][5:0] == register[f]);
 
         always_comb begin
-          if (w2_match) begin
-            tag_next[2*f +: 2] = w2_tag;
-          end else if (t1_match) begin
+          if (t1_match) begin
             tag_next[2*f +: 2] = t1_tag;
+          end else if (w2_match) begin
+            tag_next[2*f +: 2] = w2_tag;
           end else begin
             tag_next[2*f +: 2] = tag[2*f +: 2];
           end
