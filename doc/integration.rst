@@ -269,10 +269,11 @@ bus runs in lane order with lane 0 at the west end of the south edge.
 Resets
 ------
 
-Both resets are asynchronous and active low. Each asserts its domain before
-any clock edge and releases it through a two-stage synchronizer. The effect of
-each reset, its minimum length and the state it leaves are given in the
-interface specification, section Resets.
+Both resets are asynchronous and active low. Each pin asserts its domain's
+reset net at once, before any clock edge, and the net is released through a
+two-stage synchronizer. The effect of each reset at the ports, its minimum
+length and the state it leaves are given in the interface specification,
+section Resets.
 
 .. list-table::
    :header-rows: 1

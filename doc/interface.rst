@@ -15,7 +15,9 @@ All ports except the clocks, resets and ``scan_*`` inputs are synchronous to
 the clock named in their table. A transfer on a valid and ready pair happens
 on a rising edge at which both are high. A valid output, once high, holds
 with its payload unchanged until the transfer. Data of an output whose valid
-is low is zero.
+is low is zero. An input valid may fall, and its payload change, in any cycle
+without a transfer, so decode may offer another warp while ``dec_ready`` of
+the offered one is low.
 
 Tags
 ----
@@ -108,7 +110,9 @@ is set, ``full_mask`` is set, ``class`` is not 0, and the tags of its valid
 sources fit its class. An instruction with no valid source and a class other
 than 0 fits. Every other instruction goes to the vector collectors. The tags
 are those in force when the instruction is selected, including a writeback
-committed in the same cycle.
+committed in the same cycle. The dispatch carries these tags, except for a
+register that is written while its register file read waits, as given in
+Meeting requests.
 
 Dispatch payloads
 -----------------
@@ -449,7 +453,7 @@ Control registers
 
 Registers are 32 bits at word addresses, and address bits 1 and 0 are
 ignored. An access with ``ahb_hsize`` other than word gets an ERROR response
-and changes nothing, at every address. An unmapped address reads zero and
+with no wait state before it and changes nothing, at every address. An unmapped address reads zero and
 ignores writes, with an OKAY response. A write to ``ID`` is ignored with an
 OKAY response.
 
@@ -552,7 +556,15 @@ at the next freeze.
 
 A core register access is carried to the core domain by a four-phase
 handshake and inserts wait states (``ahb_hreadyout`` low) until the core has
-answered. The core carries out the access in one core cycle, which ends at
+answered. At the rated clocks (``core_clk`` 1.000 ns, ``fabric_clk`` 2.5 ns)
+an access has four or five wait states. Its request is launched one
+``fabric_clk`` cycle after the address phase, passes a two-stage
+synchronizer and is answered at the next ``core_clk`` edge, 2 to 3 ns after
+the launch. The acknowledge is seen after two or three ``fabric_clk`` edges,
+and ``ahb_hreadyout`` rises at the next. An access that follows another core
+register access waits until the previous acknowledge has been seen low,
+which adds one or two ``fabric_clk`` cycles, so no access has more than seven
+wait states. The core carries out the access in one core cycle, which ends at
 least two ``fabric_clk`` cycles before the transfer completes, since the
 acknowledge returns through a two-stage synchronizer. A read returns the
 register's value in that cycle, and a written counter counts every event
@@ -581,10 +593,11 @@ Resets
      - AHB slave idle, ``ahb_hreadyout`` high with OKAY from the assertion on,
        before any clock edge. The core domain keeps running.
 
-``wb_ready``, ``dec_ready`` and ``sp_result_ready`` fall at the first
-``core_clk`` edge after ``core_rst_n`` is asserted and are high again within
-8 ``core_clk`` cycles after ``core_rst_n`` rises. A transfer on the edge at which the reset takes effect
-is discarded with the other work in flight.
+``dec_ready`` and ``wb_ready`` fall at the first ``core_clk`` edge after
+``core_rst_n`` is asserted, and ``sp_result_ready`` with the assertion. All
+three are high again within 8 ``core_clk`` cycles after ``core_rst_n`` rises.
+A transfer on the edge at which the reset takes effect is discarded with the
+other work in flight.
 
 Each reset may be asserted alone at any time, and the other domain goes on.
 A reset that is shorter than its minimum leaves the block in an undefined
@@ -626,16 +639,26 @@ Meeting requests
      - cannot occur: the refill reads only entries written in an earlier cycle
    * - vector writeback and scalar result on one bank in one cycle
      - the writeback is written; the scalar result waits in its input register
-       with ``sp_result_ready`` low, and is written in a later cycle
+       with ``sp_result_ready`` low, and is written in a later cycle. The
+       scalar result waits for as long as W2 writes its bank in every cycle.
+       The wait has no other bound.
    * - vector writeback and scalar result on one register in one cycle
      - a uniform or affine writeback makes the scalar result wait, as above.
        A vector writeback does not, both commit in the same cycle, and the
-       scalar result's tag is written. Either way the scalar result stands.
+       scalar result's tag is written and seen by a select in that cycle.
+       Either way the scalar result stands.
        This can happen only after a fault of the shader core, since one
        register has at most one outstanding result.
    * - a bank read in R and a write of the same bank
      - the write goes first; the read and the issue pipeline wait one cycle
        (a bank conflict)
+   * - a uniform or affine write of a register whose bank read for the
+       instruction in R has not yet been made
+     - the write goes first and the read returns the written value. The
+       source, or the old destination, shows that write's tag with it. A
+       write committed after the read, or a vector write after the select,
+       leaves the tag and value in force at the select. Either way each
+       source and old destination carries the tag and value of one write.
    * - two reads of one bank for different registers in one instruction
      - one read per cycle; the issue pipeline waits one cycle for each extra read
    * - two reads of one register in one instruction
@@ -647,7 +670,10 @@ Meeting requests
        file read in the next cycle gets the new value
    * - a writeback of a register with no result pending
      - applied as any other: the tag and compressed value are written, the
-       pending bit stays clear
+       pending bit stays clear. The shader core sends none for a register
+       from the cycle of the decode transfer of an instruction of the same
+       warp that writes the register until that instruction's result has
+       been transferred.
    * - an AHB write of a counter and its event in one core cycle
      - the written value stands
    * - a ``CTRL`` write that changes ``freeze`` and a counter event in one

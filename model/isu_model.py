@@ -224,6 +224,67 @@ def hold_cycles(read_registers, written_banks_by_cycle):
         cycle += 1
 
 
+def read_cycles(read_order, written_banks_by_cycle):
+    # the cycle of R in which each register's read is made; a bank serves its reads in slot order
+    waiting = {}
+    for register in read_order:
+        queue = waiting.setdefault(bank_of(register), [])
+        if register not in queue:
+            queue.append(register)
+    made = {}
+    cycle = 0
+    while waiting:
+        written = written_banks_by_cycle[cycle] if cycle < len(written_banks_by_cycle) else set()
+        for bank in list(waiting):
+            if bank not in written:
+                made[waiting[bank].pop(0)] = cycle
+                if not waiting[bank]:
+                    del waiting[bank]
+        cycle += 1
+    return made
+
+
+@dataclass
+class Commit:
+    warp: int
+    register: int
+    tag: int
+    base: int = 0
+    stride: int = 0
+
+
+def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_cycle):
+    """Payload of an instruction selected with the register state `state`, whose R stage meets the W2 and T1 commits
+    of commits_by_cycle[k] in its k-th cycle, and the number of cycles that R holds.
+
+    A uniform or affine commit of a register whose read is not yet made goes first, so the source (or the old
+    destination) shows that commit's tag with its value. A vector commit writes no bank and changes no source.
+    """
+    payload = dispatch_payload(state, warp, instruction, steering_enable)
+    slots = [register for register, valid in instruction.sources]
+    slots.append(instruction.dst)
+    tags = list(payload.source_tags) + [payload.dst_tag]
+    order = [register for slot, register in enumerate(slots) if tags[slot] != VECTOR]
+    written_banks = [{bank_of(commit.register) for commit in commits if commit.tag != VECTOR} for commits in commits_by_cycle]
+    made = read_cycles(order, written_banks)
+    shown = {}
+    for register, cycle in made.items():
+        for commits in commits_by_cycle[:cycle + 1]:
+            for commit in commits:
+                if commit.warp == warp and commit.register == register and commit.tag != VECTOR:
+                    shown[register] = (commit.tag, ((commit.stride & WORD) << 32) | (commit.base & WORD))
+    source_tags = list(payload.source_tags)
+    operands = list(payload.operands)
+    for slot, (register, valid) in enumerate(instruction.sources):
+        if valid and source_tags[slot] != VECTOR and register in shown:
+            source_tags[slot], operands[slot] = shown[register]
+    dst_tag, dst_old = payload.dst_tag, payload.dst_old
+    if dst_tag != VECTOR and instruction.dst in shown:
+        dst_tag, dst_old = shown[instruction.dst]
+    holds = max(made.values()) if made else 0
+    return Dispatch(warp, payload.word, payload.port, tuple(source_tags), tuple(operands), dst_tag, dst_old), holds
+
+
 def writeback_commit_cycle(transfer_cycle):
     return transfer_cycle + WRITEBACK_COMMIT
 
@@ -384,3 +445,10 @@ class IssueModel:
     def scalar_result(self, warp, register, base, stride):
         self.pending[warp][register] = False
         return self.state.apply_scalar_result(warp, register, base, stride)
+
+    def commit_cycle(self, writeback=None, scalar_result=None):
+        # a vector writeback and a scalar result of one register in one cycle: the scalar result stands
+        if writeback is not None:
+            self.writeback(*writeback)
+        if scalar_result is not None:
+            self.scalar_result(*scalar_result)
