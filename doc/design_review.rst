@@ -411,3 +411,48 @@ limits at 1.000 ns were worked through it.
        grant between precomputed values.
      - ``make grade-proofs`` (``select_loop`` proofs) and the slack by class
        before and after each RTL change in the run records
+
+Faults found in the design after revision 1.3
+----------------------------------------------
+
+Two faults of the commit and register read paths were found in the RTL of
+revision 1.3 and in the bank rule of the specification, each reached only
+by a writeback of a register with no result pending or by a fault of the
+shader core that the interface gives an outcome for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Register r holds an affine value, and a reader of r and p is selected
+       when p commits. A uniform writeback of r commits in the reader's R
+       cycle, goes first on the bank, and the read made one cycle later
+       returns its value, while the tag is the one of the select. The
+       dispatch shows r affine with the uniform writeback's base and a
+       stride of zero. A read held by a read conflict, the old destination
+       and a scalar result write do the same.
+     - high
+     - A uniform or affine write of the register of a read that still waits
+       in R records its tag, and the source shows that tag with the value
+       that the read returns. The interface's Meeting requests table gives
+       the outcome, including a scalar dispatch whose tag no longer fits
+       its class.
+     - ``isu_commit_tb`` ``test=held_write`` and ``test=held_read`` (every
+       spacing of the write around the select), both failing on the RTL
+       before the fix
+   * - C2
+     - A vector writeback and a scalar result of one register commit in one
+       cycle. The tag table and the four bypasses into S took the
+       writeback's vector tag, so the register and every later reader
+       showed it vector, where the scalar result must stand.
+     - medium
+     - The scalar result's tag comes first in the tag table and in each
+       bypass.
+     - ``isu_commit_tb`` ``test=scalar_vector`` and
+       ``test=scalar_compressed``, both failing on the RTL before the fix

@@ -659,6 +659,8 @@ Meeting requests
        write committed after the read, or a vector write after the select,
        leaves the tag and value in force at the select. Either way each
        source and old destination carries the tag and value of one write.
+       The port stays the one chosen at the select, so a scalar dispatch
+       can then carry a source tag that its class does not allow.
    * - two reads of one bank for different registers in one instruction
      - one read per cycle; the issue pipeline waits one cycle for each extra read
    * - two reads of one register in one instruction
@@ -673,7 +675,8 @@ Meeting requests
        pending bit stays clear. The shader core sends none for a register
        from the cycle of the decode transfer of an instruction of the same
        warp that writes the register until that instruction's result has
-       been transferred.
+       been transferred. A scalar result with no result pending is a fault
+       of the shader core and is applied in the same way.
    * - an AHB write of a counter and its event in one core cycle
      - the written value stands
    * - a ``CTRL`` write that changes ``freeze`` and a counter event in one
