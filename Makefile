@@ -158,14 +158,15 @@ power-proofs:
 	python3 tests/proofs/power_proofs.py build/power_proofs
 
 # revision 1.3's units against revision 1.2's, at their outputs in every cycle from reset; each
-# proof also runs on a bad input of its own, which must fail. the window's proof takes about half
-# an hour, so CI runs the others.
+# proof also runs on a bad input of its own, which must fail. the window's proof takes about a
+# quarter of an hour, so CI runs the others; the refill lookup's takes 11 to 12 minutes alone, so
+# CI's time-out per proof leaves room for the load of the other jobs.
 GRADE_PROOFS_CI := operand_hold refill_buffer refill_lookup counters detect dispatch select_loop_select
 .PHONY: grade-proofs grade-proofs-ci
 grade-proofs:
 	python3 tests/proofs/grade_proofs.py build/grade_proofs --jobs 4 --timeout 3600
 grade-proofs-ci:
-	python3 tests/proofs/grade_proofs.py build/grade_proofs $(GRADE_PROOFS_CI) --jobs 4 --timeout 900
+	python3 tests/proofs/grade_proofs.py build/grade_proofs $(GRADE_PROOFS_CI) --jobs 4 --timeout 1800
 
 # setup endpoints by path class, of the placed layout unless SLACK_REPORT names another list,
 # such as the sign-off's endpoint slacks. every bad report of tests/slack must fail first, with

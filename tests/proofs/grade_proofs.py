@@ -14,6 +14,12 @@ root = os.path.dirname(os.path.dirname(here))
 # revision 1.2's sources that these proofs compare against, copied unchanged from commit 1c2dce3
 REVISION_1_2 = os.path.join(here, "revision_1_2")
 
+# Revision 1.3 commits a scalar result ahead of a vector writeback of the same register, and
+# gives a source whose bank read waits the tag of the write that it will read. A copy of
+# revision 1.2 takes the same edit before each proof, so the proofs still compare the
+# restructured units alone.
+COMMIT_REPAIR = os.path.join(here, "commit_repair.patch")
+
 # proof: sources of rtl/, sources of revision 1.2 renamed with the prefix reference_, bad input
 proofs = {
     "operand_hold": (["isu_operand.sv"], ["isu_operand.sv"], "operand_hold_bad.patch"),
@@ -51,11 +57,17 @@ def setup(name, bad):
     for source in ["open_clock_gate.sv", name + ".sv", name + ".sby"]:
         shutil.copy(os.path.join(here, source), os.path.join(work, source))
 
-    # revision 1.2, its module renamed so that both sides elaborate together
+    # revision 1.2 with the commit repair, its module renamed so that both sides elaborate together
+    repaired = os.path.join(work, "revision_1_2")
+    shutil.copytree(REVISION_1_2, repaired)
+    applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "-d", repaired,
+                              "-i", COMMIT_REPAIR], capture_output=True, text=True)
+    if applied.returncode:
+        raise RuntimeError(f"the commit repair does not apply to revision 1.2: {applied.stdout.strip()}")
     for source in references:
         module = source[:-3]
         text, count = re.subn(rf"^module {module}\b", f"module reference_{module[4:]}",
-                              open(os.path.join(REVISION_1_2, source)).read(), flags=re.M)
+                              open(os.path.join(repaired, source)).read(), flags=re.M)
         if count != 1:
             raise RuntimeError(f"module {module} not found in revision 1.2's {source}")
         open(os.path.join(work, "reference", "reference_" + source[4:]), "w").write(text)

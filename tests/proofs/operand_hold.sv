@@ -106,10 +106,10 @@ module operand_hold_proof (
 
     for (genvar f = 0; f < SLOTS; f++) begin : g_field
       always_comb begin
-        if (w2_here & (w2_register == register[f])) begin
-          tag_next[f] = w2_tag;
-        end else if (t1_here & (t1_register == register[f])) begin
+        if (t1_here & (t1_register == register[f])) begin
           tag_next[f] = t1_tag;
+        end else if (w2_here & (w2_register == register[f])) begin
+          tag_next[f] = w2_tag;
         end else begin
           tag_next[f] = head_tag[w][2*f +: 2];
         end
@@ -259,6 +259,14 @@ module operand_hold_proof (
     end
   end
 
+  // The X stage loads its tags in the reset cycle, from the written tags of the start state,
+  // which the same edge clears. Both sides start with alike written tags.
+  always_comb begin
+    if (~started) begin
+      assume (reference.payload_tag == operand.payload_tag);
+    end
+  end
+
   // outputs and bank pins, in every cycle from reset
   always_comb begin
     if (started) begin
@@ -311,6 +319,7 @@ module operand_hold_proof (
       assert (operand.hold_last == reference.hold_last);
       assert (operand.x_need == reference.x_need);
       assert (operand.x_tag_stored == reference.x_tag_stored);
+      assert (operand.r_written == reference.r_written);
       assert (reference.r_valid == (reference_read_select != 16'd0));
       assert ((reference_read_select & (reference_read_select - 16'd1)) == 16'd0);
       assert (operand.r_need == read_need);
@@ -325,6 +334,9 @@ module operand_hold_proof (
         assert (operand.operand_hold[i] == reference.operand_hold[i]);
         if (reference.read_last[i]) begin
           assert (operand.read_bank_last[i] == reference.read_bank_last[i]);
+        end
+        if (reference.r_written[i]) begin
+          assert (operand.r_written_tag[i] == reference.r_written_tag[i]);
         end
         if (reference.r_valid) begin
           assert (operand.r_bank[i] == read_register[i][2:0]);
