@@ -13,7 +13,7 @@ The figures in this manual come from run r13, the whole sign-off of a clean
 rebuild of commit e30eec7 with the release bars. Revision 1.1, an ECO on that
 layout, revision 1.2, a new layout with lower power, and revision 1.3, its
 1 GHz speed grade, are described in their own sections, with figures from
-runs r15, r17 and r20.
+runs r15, r17 and r21.
 
 Hand-off views
 --------------
@@ -553,8 +553,13 @@ Revision 1.3 is a 1 GHz speed grade of revision 1.2. It keeps the ports
 and their pin shapes, layers and order, the outline, the macros and their
 places, the power mesh on M8 and M9 and so the bump placements, the
 register map (``ID`` still reads 0x4953_5502) and the behaviour at every
-port in every cycle. A shader core can take either grade into the same
-place, and its performance model does not change. The revision is a new
+port in every cycle, except for two outcomes of the interface's Meeting
+requests table. A source whose register gets a uniform or affine write
+while its bank read waits shows that write's tag with its value, and a
+scalar result of a register stands against a vector writeback of it in the
+same cycle. Both arise only from a writeback of a register with no result
+pending or from a fault of the shader core. A shader core can take either
+grade into the same place, and its performance model does not change. The revision is a new
 layout built from the sources, so every view is written again, and ``make
 signoff`` at the revision's commit writes them into ``build/views`` under
 the same names.
@@ -567,34 +572,34 @@ For the chip the revision changes the following.
 
    * - Figure
      - Revision 1.2 (r17)
-     - Revision 1.3 (r20)
+     - Revision 1.3 (r21)
    * - ``core_clk`` period at SS
      - 1.111 ns
      - 1.000 ns
    * - functional workload
      - 51.6 mW
-     - 57.9 mW
+     - 57.5 mW
    * - scan shift workload
      - 10.1 mW
-     - 10.6 mW
+     - 10.5 mW
    * - worst static drop, functional
      - 2.23% (VDD, placement 5)
-     - 2.39% (VDD, placement 5)
+     - 2.38% (VDD, placement 5)
    * - ``core_clk`` insertion at SS
      - 279.4 to 322.7 ps, mean 295.5
-     - 308.6 to 347.1 ps, mean 322.1
+     - 285.4 to 336.2 ps, mean 303.3
    * - ``core_clk`` insertion at FF
      - 165.2 to 195.8 ps, mean 176.5
-     - 183.3 to 206.9 ps, mean 192.8
+     - 169.1 to 199.7 ps, mean 181.5
    * - ``fabric_clk`` insertion at SS
      - 98.0 to 113.1 ps, mean 107.4
-     - 105.3 to 120.3 ps, mean 114.7
+     - 92.9 to 103.1 ps, mean 102.0
    * - hold at FF inside the block
      - +6.5 ps
-     - +3.9 ps (capture and shift), +6.1 ps (func)
+     - +5.8 ps (capture), +6.0 ps (func and shift)
    * - cells in each scan chain
      - 665 or 666
-     - 665 or 666
+     - 666
 
 The port budgets stay in picoseconds, so each interface gives the block the
 same delay outside it as before, and the block's share of the core cycle
@@ -609,12 +614,12 @@ shift are unchanged.
 Release status
 --------------
 
-Revision 1.3 is not yet released. Its working build, run r20, gave SIGNOFF
-PASS for ``isu_1ghz`` with both goals met (57.9 mW and +28.6 ps), but the
-shift workload takes 10.6 mW against the 10.3 mW that the revision keeps
+Revision 1.3 is not yet released. Its working build, run r21, gave SIGNOFF
+PASS for ``isu_1ghz`` with both goals met (57.5 mW and +44.0 ps), but the
+shift workload takes 10.5 mW against the 10.3 mW that the revision keeps
 from revision 1.1, and the release run from a clean checkout with the
-release bars has not been run. Its figures above are those of r20. The
-worst functional drop, 2.39% against 2.4%, leaves little room for a chip
+release bars has not been run. Its figures above are those of r21. The
+worst functional drop, 2.38% against 2.4%, leaves little room for a chip
 whose bumps or package add to it.
 
 Revision 1.2 is commit 1c2dce3, and it is signed off. Run r17, a ``make

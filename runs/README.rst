@@ -8,7 +8,8 @@ Area is the placed standard-cell area without macros.
 
 The RTL was frozen at commit 215c6a4, after run r04 called for no RTL
 change, revision 1.2 changes it again for power (r16), and revision 1.3
-for a core clock of 1.000 ns (r19). The outline at freeze is a die of
+for a core clock of 1.000 ns (r19) and to repair the commit and register
+read paths (r21). The outline at freeze is a die of
 171.72 by 114.48 um, and every revision keeps it. From r04 on, slack and
 hold are the sign-off's own figures, except where a row names the flow's
 timer. The sign-off's figures of
@@ -248,6 +249,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,512 (routed)
      - `r20_signoff_1ghz`_
+   * - r21
+     - 11b27a8
+     - revision 1.3 with the commit and register read repair: new layout and
+       whole sign-off of ``isu_1ghz`` with ``--record``: PASS, 57.53 mW; the
+       shift power bound missed (10.51 mW)
+     - +44.0
+     - 0
+     - +5.8
+     -
+     - 0 (router check and kit deck)
+     - 9,514 (routed)
+     - `r21_commit_repair`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -269,3 +282,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r18_trial_1ghz: r18_trial_1ghz.rst
 .. _r19_rtl_trials: r19_rtl_trials.rst
 .. _r20_signoff_1ghz: r20_signoff_1ghz.rst
+.. _r21_commit_repair: r21_commit_repair.rst
