@@ -453,9 +453,9 @@ Control registers
 
 Registers are 32 bits at word addresses, and address bits 1 and 0 are
 ignored. An access with ``ahb_hsize`` other than word gets an ERROR response
-with no wait state before it and changes nothing, at every address. An unmapped address reads zero and
-ignores writes, with an OKAY response. A write to ``ID`` is ignored with an
-OKAY response.
+with no wait state before it and changes nothing, at every address. An
+unmapped address reads zero and ignores writes, with an OKAY response. A
+write to ``ID`` is ignored with an OKAY response.
 
 .. list-table::
    :header-rows: 1
