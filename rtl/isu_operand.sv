@@ -7,7 +7,10 @@ module isu_operand (
   input  logic [30:0]  head_fields [16],
   input  logic [7:0]   head_tag [16],
   input  logic [15:0]  head_scalar,
+  input  logic         steer_enable,
   output logic         hold,
+  output logic         vector_charge,
+  output logic         scalar_charge,
   output logic         ev_issue,
   output logic         ev_scalar_issue,
   output logic         ev_vector_issue,
@@ -45,6 +48,7 @@ module isu_operand (
   localparam int SLOTS = 4;
   localparam logic [1:0] UNIFORM = 2'b01;
   localparam logic [1:0] AFFINE = 2'b10;
+  localparam logic [1:0] VECTOR = 2'b00;
 
   logic [SLOTS-1:0] head_need [WARPS];
   logic [2:0]  head_bank [WARPS][SLOTS];
@@ -61,7 +65,7 @@ module isu_operand (
   logic [SLOTS-1:0] grant_conflict [SLOTS];
 
   logic        r_valid;
-  logic        r_counted;
+  logic        r_steer_enable;
   logic [15:0] r_select;
   logic [3:0]  r_warp;
   logic        r_scalar;
@@ -98,6 +102,14 @@ module isu_operand (
   logic [SLOTS-1:0] r_written;
   logic [1:0]  r_written_tag [SLOTS];
   logic [7:0]  payload_tag;
+  logic [1:0]  tag_next [SLOTS];
+  logic [2:0]  source_valid;
+  logic [2:0]  compressed_next;
+  logic [2:0]  affine_next;
+  logic        single_affine_next;
+  logic        fit_next;
+  logic        scalar_next;
+  logic        need_dst_next;
 
   logic        x_clock;
   logic [SLOTS-1:0] x_need;
@@ -195,14 +207,19 @@ module isu_operand (
       r_valid <= 1'b0;
       r_select <= 16'd0;
       r_warp <= 4'd0;
+      r_steer_enable <= 1'b0;
       r_scalar <= 1'b0;
       r_need <= '0;
     end else if (~hold) begin
       r_valid <= grant != 16'd0;
       r_select <= grant;
       r_warp <= grant_warp;
+      r_steer_enable <= steer_enable;
       r_scalar <= grant_scalar;
       r_need <= grant_need;
+    end else if (written != 4'd0) begin
+      r_scalar <= scalar_next;
+      r_need[3] <= need_dst_next;
     end
   end
 
@@ -219,18 +236,10 @@ module isu_operand (
 
   assign read_select = r_select;
 
-  // an issue is counted, and its credit charged, in its first register read cycle
-  always_ff @(posedge clock) begin
-    if (reset | ~hold) begin
-      r_counted <= 1'b0;
-    end else begin
-      r_counted <= r_valid;
-    end
-  end
-
-  assign ev_issue = r_valid & ~r_counted;
-  assign ev_scalar_issue = ev_issue & r_scalar;
-  assign ev_vector_issue = ev_issue & ~r_scalar;
+  // An issue is counted, and its credit charged, as it leaves for its port. The select checks
+  // credits against the port of a held instruction too, since a hold cancels its grant anyway.
+  assign vector_charge = r_valid & ~r_scalar;
+  assign scalar_charge = r_valid & r_scalar;
 
   // bank arbitration: w2 write, then t1 write, then the reads in slot order
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_busy
@@ -272,6 +281,9 @@ module isu_operand (
   assign hold = write_hold | read_hold;
   assign ev_conflict = hold;
   assign move = r_valid & ~hold;
+  assign ev_issue = move;
+  assign ev_scalar_issue = move & r_scalar;
+  assign ev_vector_issue = move & ~r_scalar;
   assign release_valid = move;
   assign release_warp = r_warp;
 
@@ -307,6 +319,34 @@ module isu_operand (
       r_written <= r_written | written;
     end
   end
+
+  // A written tag can change the steering, so the port is chosen again from the tags that the
+  // dispatch will carry. Only the vector port reads the old destination.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_tag_next
+    assign tag_next[i] = written[i] ? (w2_same[i] ? w2_tag : t1_tag) : payload_tag[2*i +: 2];
+  end
+
+  assign source_valid = {read_inst[27], read_inst[20], read_inst[13]};
+
+  for (genvar i = 0; i < 3; i++) begin : g_fit
+    assign compressed_next[i] = (tag_next[i] == UNIFORM) | (tag_next[i] == AFFINE) | ~source_valid[i];
+    assign affine_next[i] = (tag_next[i] == AFFINE) & source_valid[i];
+  end
+
+  assign single_affine_next = ~((affine_next[0] & affine_next[1]) | (affine_next[0] & affine_next[2])
+                               | (affine_next[1] & affine_next[2]));
+
+  always_comb begin
+    case (read_inst[29:28])
+      2'd1: fit_next = (&compressed_next) & (affine_next == 3'd0);
+      2'd2: fit_next = (&compressed_next) & single_affine_next;
+      2'd3: fit_next = &compressed_next;
+      default: fit_next = 1'b0;
+    endcase
+  end
+
+  assign scalar_next = r_steer_enable & read_inst[30] & fit_next;
+  assign need_dst_next = read_inst[6] & (tag_next[3] != VECTOR) & ~scalar_next;
 
   // affine register file banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank

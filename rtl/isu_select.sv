@@ -43,13 +43,15 @@ module isu_select (
   logic        vector_credit_many;
   logic        scalar_credit_any;
   logic        scalar_credit_many;
+  logic        vector_taken;
+  logic        scalar_taken;
 
   logic w2_compressed;
   logic w2_affine;
   logic t1_compressed;
   logic t1_affine;
 
-  // the grant of the previous cycle is charged in the register read stage, so it is taken off here
+  // the instruction in the register read stage is charged as it leaves, so it is taken off here
   assign vector_credit_any = vector_credit != 3'd0;
   assign vector_credit_many = vector_credit > 3'd1;
   assign scalar_credit_any = scalar_credit != 3'd0;
@@ -183,12 +185,15 @@ module isu_select (
   assign grant = grant_raw & {16{~hold}};
 
   // dispatch credits, one per queue entry
+  assign vector_taken = vector_charge & ~hold;
+  assign scalar_taken = scalar_charge & ~hold;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       vector_credit <= 3'd4;
-    end else if (vector_charge & ~vector_return) begin
+    end else if (vector_taken & ~vector_return) begin
       vector_credit <= vector_credit - 3'd1;
-    end else if (vector_return & ~vector_charge) begin
+    end else if (vector_return & ~vector_taken) begin
       vector_credit <= vector_credit + 3'd1;
     end
   end
@@ -196,9 +201,9 @@ module isu_select (
   always_ff @(posedge clock) begin
     if (reset) begin
       scalar_credit <= 3'd4;
-    end else if (scalar_charge & ~scalar_return) begin
+    end else if (scalar_taken & ~scalar_return) begin
       scalar_credit <= scalar_credit - 3'd1;
-    end else if (scalar_return & ~scalar_charge) begin
+    end else if (scalar_return & ~scalar_taken) begin
       scalar_credit <= scalar_credit + 3'd1;
     end
   end

@@ -103,6 +103,8 @@ module solofra_isu #(
   logic [3:0]  head_pending [16];
 
   logic        hold;
+  logic        vector_charge;
+  logic        scalar_charge;
   logic [15:0] read_select;
   logic [63:0] read_inst;
   logic [7:0]  read_tag;
@@ -316,8 +318,8 @@ module solofra_isu #(
     .t1_tag          (t1_tag),
     .steer_enable    (steer_enable),
     .hold            (hold),
-    .vector_charge   (ev_vector_issue),
-    .scalar_charge   (ev_scalar_issue),
+    .vector_charge   (vector_charge),
+    .scalar_charge   (scalar_charge),
     .vector_return   (vector_return),
     .scalar_return   (scalar_return),
     .grant           (grant),
@@ -333,7 +335,10 @@ module solofra_isu #(
     .head_fields     (head_fields),
     .head_tag        (head_tag),
     .head_scalar     (head_scalar),
+    .steer_enable    (steer_enable),
     .hold            (hold),
+    .vector_charge   (vector_charge),
+    .scalar_charge   (scalar_charge),
     .ev_issue        (ev_issue),
     .ev_scalar_issue (ev_scalar_issue),
     .ev_vector_issue (ev_vector_issue),
