@@ -5,10 +5,10 @@ module isu_commit_tb;
   import isu_tb_pkg::*;
 
   localparam int RECORDS = 1024;
-  localparam int COMMITS = 1024;
-  localparam int PLANS = 512;
+  localparam int COMMITS = 2048;
+  localparam int PLANS = 2048;
   localparam int LONG_AGO = -1000;
-  localparam real WATCHDOG_NS = 20000.0;
+  localparam real WATCHDOG_NS = 40000.0;
 
   // Solofra-ISU interface, sections Resets and Order and throughput
   localparam real CORE_RESET_NS = 40.0;
@@ -24,6 +24,11 @@ module isu_commit_tb;
   localparam logic [5:0] REGISTER_A = 6'd5;
   localparam logic [5:0] REGISTER_P = 6'd2;
 
+  // q shares bank 5 with r in row 2, b and d lie in banks 4 and 3
+  localparam logic [5:0] REGISTER_Q = 6'd21;
+  localparam logic [5:0] REGISTER_B = 6'd4;
+  localparam logic [5:0] REGISTER_D = 6'd11;
+
   // {stride, base}
   localparam logic [63:0] VALUE_OLD = {32'hffff_fff3, 32'hffff_fff0};
   localparam logic [63:0] VALUE_NEW = {32'h0000_0000, 32'h8000_0001};
@@ -34,6 +39,13 @@ module isu_commit_tb;
   localparam logic [63:0] VALUE_RESULT = {32'h0000_0003, 32'hc0de_0000};
   localparam logic [63:0] VALUE_WB_UNIFORM = {32'h0000_0000, 32'h7777_0000};
   localparam logic [63:0] VALUE_WB_AFFINE = {32'h0000_0011, 32'h6000_0000};
+  localparam logic [63:0] VALUE_R_UNIFORM = {32'h0000_0000, 32'haaaa_aaaa};
+  localparam logic [63:0] VALUE_R_AFFINE = {32'h0000_0005, 32'h0000_0000};
+  localparam logic [63:0] VALUE_LANES_ONE = {32'h0000_0000, 32'h0000_0001};
+  localparam logic [63:0] VALUE_A_AFFINE = {32'h0000_0003, 32'h0000_0100};
+  localparam logic [63:0] VALUE_B = {32'h0000_0002, 32'h0000_0040};
+  localparam logic [63:0] VALUE_D = {32'h0000_0000, 32'hd0d0_d0d0};
+  localparam logic [63:0] VALUE_Q = {32'h0000_0000, 32'h0000_0909};
 
   localparam int WRITE_W2 = 0;
   localparam int WRITE_W2_VECTOR = 1;
@@ -348,7 +360,9 @@ module isu_commit_tb;
   // The dispatch of an instruction selected in cycle `select`. Its tags and values are those in force at the select.
   // R, the cycle after, makes the bank reads: each bank takes a write first, then the first register in slot order that
   // reads it. A uniform or affine write of a register whose read is still to be made hands that source its own tag and
-  // value, and each held cycle delays the port by one.
+  // value, and the port is then chosen again from the tags so far. An instruction that turns to the vector port reads its
+  // old destination from the next cycle on, and one that turns to the scalar port drops that read. Each held cycle delays
+  // the port by one.
   function automatic void expect_dispatch(input int id, input int select, output int port, output logic [1:0] tag [4],
                                           output logic [63:0] value [4], output int holds);
     logic [63:0] word;
@@ -357,9 +371,13 @@ module isu_commit_tb;
     logic        used [4];
     logic        waiting [4];
     logic        issued [4];
+    logic        done [4];
     logic        claimed [BANKS];
     logic [5:0]  claimed_register [BANKS];
     logic        left;
+    logic        turned;
+    logic [1:0]  select_tag;
+    logic [63:0] select_value;
     int          found;
     int          at;
     int          last_read;
@@ -382,6 +400,8 @@ module isu_commit_tb;
 
     // steering from the same tags, and no old destination on the scalar port
     port = steer_scalar(word, {tag[2], tag[1], tag[0]}, CTRL_RESET[0]) ? PORT_SCALAR : PORT_VECTOR;
+    select_tag = tag[3];
+    select_value = value[3];
     if (port == PORT_SCALAR) begin
       tag[3] = TAG_VECTOR;
       value[3] = '0;
@@ -390,6 +410,7 @@ module isu_commit_tb;
     // register read
     for (int slot = 0; slot < 4; slot++) begin
       waiting[slot] = (tag[slot] != TAG_VECTOR);
+      done[slot] = 1'b0;
     end
     at = select + 1;
     last_read = select + 1;
@@ -399,6 +420,7 @@ module isu_commit_tb;
         claimed[bank] = 1'b0;
         claimed_register[bank] = '0;
       end
+      turned = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
         issued[slot] = 1'b0;
         if (!waiting[slot]) begin
@@ -408,6 +430,7 @@ module isu_commit_tb;
         if (found >= 0) begin
           tag[slot] = commit_tag[found];
           value[slot] = commit_value[found];
+          turned = 1'b1;
         end
         if (bank_written(at, register[slot][2:0])) begin
           continue;
@@ -419,12 +442,29 @@ module isu_commit_tb;
         claimed_register[register[slot][2:0]] = register[slot];
         issued[slot] = 1'b1;
       end
-      left = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
         if (issued[slot]) begin
           waiting[slot] = 1'b0;
+          done[slot] = 1'b1;
           last_read = at;
         end
+      end
+
+      // steering again after a write
+      if (turned) begin
+        port = steer_scalar(word, {tag[2], tag[1], tag[0]}, CTRL_RESET[0]) ? PORT_SCALAR : PORT_VECTOR;
+        if (port == PORT_SCALAR) begin
+          waiting[3] = 1'b0;
+        end
+        else if (used[3] && !done[3] && !waiting[3]) begin
+          tag[3] = select_tag;
+          value[3] = select_value;
+          waiting[3] = (select_tag != TAG_VECTOR);
+        end
+      end
+
+      left = 1'b0;
+      for (int slot = 0; slot < 4; slot++) begin
         left = left || waiting[slot];
       end
       at++;
@@ -432,6 +472,10 @@ module isu_commit_tb;
         fail($sformatf("bench fault: reads of instruction %0d never made", id));
         break;
       end
+    end
+    if (port == PORT_SCALAR) begin
+      tag[3] = TAG_VECTOR;
+      value[3] = '0;
     end
     holds = last_read - (select + 1);
   endfunction
@@ -683,10 +727,16 @@ module isu_commit_tb;
     end
     expect_dispatch(id, select, expected_port, tag, value, holds);
 
+    // the port follows from the tags shown, whatever the prediction (Solofra-ISU interface, Steering)
+    if ((port == PORT_SCALAR) != steer_scalar(word, tags[5:0], CTRL_RESET[0])) begin
+      fail($sformatf("%s port: instruction %0d (class %0d) shows source tags %06b, which steer it to the %s port", name, id,
+                     scalar_class(word), tags[5:0], port_name(PORT_SCALAR + PORT_VECTOR - port)));
+    end
+
     expected_tags = {tag[3], tag[2], tag[1], tag[0]};
     if (port != expected_port) begin
-      fail($sformatf("instruction %0d (%016h) selected in cycle %0d with source tags %06b went to the %s port", id, word, select,
-                     expected_tags[5:0], name));
+      fail($sformatf("instruction %0d (%016h) selected in cycle %0d, expected with source tags %06b, went to the %s port", id,
+                     word, select, expected_tags[5:0], name));
     end
     if (port == PORT_SCALAR && tags !== {2'b00, expected_tags[5:0]}) begin
       fail($sformatf("scalar port: instruction %0d tags %06b, expected %06b", id, tags[5:0], expected_tags[5:0]));
@@ -1036,8 +1086,8 @@ module isu_commit_tb;
               '{1});
     warp++;
 
-    // A class 1 reader selected with r uniform goes to the scalar port, and an affine write of r in its R cycle then
-    // shows there as an affine source.
+    // A class 1 reader selected with r uniform is steered to the scalar port, and an affine write of r in its R cycle
+    // turns it to the vector port with an affine source.
     held_case("class 1 scalar read", warp % WARPS,
               instruction('0, 1'b0, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1), expand(VALUE_NEW), VALUE_P_UNIFORM,
               '{WRITE_W2}, '{VALUE_OLD}, '{1});
@@ -1077,6 +1127,114 @@ module isu_commit_tb;
     held_case(labels[0], warp % WARPS, shapes[0], expand(VALUE_OLD), VALUE_P, '{WRITE_T1, WRITE_W2},
               '{VALUE_T1, VALUE_WB_AFFINE}, '{2, 2});
     warp++;
+  endtask
+
+  // Steering of a reader of r whose tag changes while its read waits in R. As in held_case, I waits for p, whose
+  // uniform writeback is transferred in cycle T, so I is selected in T+2 with the tags then in force. A write of r at its
+  // spacing from T, and writebacks of q in r's bank in T+1 and T+2 where the hold asks for them, follow. Every dispatch
+  // is checked against the tags it shows.
+  task automatic steer_case(input string label, input int warp, input logic [63:0] word, input logic [63:0] r_value,
+                            input logic [63:0] a_value, input int kind, input logic [63:0] value, input int spacing,
+                            input logic bank_hold);
+    int writer;
+    int reader;
+    int p_plan;
+    int plans [$];
+    int origin;
+
+    case_label = {label, bank_hold ? ", q written in r's bank, " : ", ", write_name(kind, spacing)};
+
+    write_register(warp, REGISTER_R, expand(r_value));
+    write_register(warp, REGISTER_A, expand(a_value));
+    write_register(warp, REGISTER_B, expand(VALUE_B));
+    write_register(warp, REGISTER_D, expand(VALUE_D));
+    writer = add_instruction(warp, instruction(REGISTER_P, 1'b1, '0, 1'b0, '0, 1'b0, '0, 1'b0, 2'd0, 1'b1), cycle + 2);
+    reader = add_instruction(warp, word, cycle + 3);
+    wait_shown(writer, 60);
+    wait_decoded(reader, 20);
+    wait_cycles(8);
+
+    origin = cycle + 6;
+    p_plan = plan_writeback(warp, REGISTER_P, expand(VALUE_LANES_ONE), origin);
+    if (kind == WRITE_T1) begin
+      plans.push_back(plan_scalar_result(warp, REGISTER_R, value, origin + spacing));
+    end
+    else begin
+      plans.push_back(plan_writeback(warp, REGISTER_R, expand(value), origin + spacing));
+    end
+    if (bank_hold) begin
+      for (int late = 1; late <= 2; late++) begin
+        if (kind == WRITE_T1 || spacing != late) begin
+          plans.push_back(plan_writeback(warp, REGISTER_Q, expand(VALUE_Q), origin + late));
+        end
+      end
+    end
+    record_ready[reader] = origin + WRITEBACK_TO_COMMIT;
+    record_exact[reader] = 1'b1;
+    wait_shown(reader, 40);
+    check_transfer(p_plan, "writeback of p");
+    foreach (plans[index]) begin
+      check_transfer(plans[index], "write of r or q");
+    end
+    $display("%s: I on the %s", case_label, shown(reader, "T", origin));
+    return_result(reader, VALUE_P);
+    drain(100);
+    read_back(warp);
+    case_total++;
+  endtask
+
+  task automatic run_steer();
+    logic [63:0] shapes [$];
+    logic [63:0] olds [$];
+    logic [63:0] news [$];
+    logic [63:0] a_values [$];
+    string labels [$];
+    int warp;
+
+    // class 1 and class 2 readers turned away from the scalar port, and back to it
+    shapes = '{instruction('0, 1'b0, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_B, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd2, 1'b1),
+               instruction(REGISTER_D, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_A, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_A, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd2, 1'b1),
+               instruction('0, 1'b0, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_B, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd2, 1'b1),
+               instruction(REGISTER_D, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1)};
+    labels = '{"class 1, r uniform then affine", "class 2, b affine, r uniform then affine",
+               "class 1 with old destination d, r uniform then affine", "class 1, a uniform in r's bank, r uniform then affine",
+               "class 2, a affine in r's bank, r uniform then affine", "class 1, r affine then uniform",
+               "class 2, b affine, r affine then uniform", "class 1 with old destination d, r affine then uniform"};
+    olds = '{VALUE_R_UNIFORM, VALUE_R_UNIFORM, VALUE_R_UNIFORM, VALUE_R_UNIFORM, VALUE_R_UNIFORM, VALUE_R_AFFINE,
+             VALUE_R_AFFINE, VALUE_R_AFFINE};
+    news = '{VALUE_R_AFFINE, VALUE_R_AFFINE, VALUE_R_AFFINE, VALUE_R_AFFINE, VALUE_R_AFFINE, VALUE_R_UNIFORM,
+             VALUE_R_UNIFORM, VALUE_R_UNIFORM};
+    a_values = '{VALUE_A, VALUE_A, VALUE_A, VALUE_A, VALUE_A_AFFINE, VALUE_A, VALUE_A, VALUE_A};
+    warp = 9;
+
+    // writebacks of r at every spacing around the select (p's takes T), with the read held by the write of r alone, by
+    // writes of q in r's bank, or by a read of a in r's bank
+    foreach (shapes[shape]) begin
+      for (int spacing = -3; spacing <= 4; spacing++) begin
+        if (spacing == 0) begin
+          continue;
+        end
+        steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_W2, news[shape], spacing,
+                   1'b0);
+        warp++;
+        steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_W2, news[shape], spacing,
+                   1'b1);
+        warp++;
+      end
+    end
+
+    // scalar results of r, committed in T+1 to T+5
+    foreach (shapes[shape]) begin
+      for (int spacing = 0; spacing <= 4; spacing++) begin
+        steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_T1, news[shape], spacing,
+                   1'b1);
+        warp++;
+      end
+    end
   endtask
 
   // A writeback and a scalar result of one register in one cycle, which only a fault of the shader core brings about.
@@ -1196,6 +1354,7 @@ module isu_commit_tb;
     case (test)
       "held_write": run_held_write();
       "held_read": run_held_read();
+      "steer": run_steer();
       "scalar_vector": run_meeting('{vector_lanes(VALUE_WB_AFFINE)}, '{"vector"});
       "scalar_compressed": run_meeting('{expand(VALUE_WB_UNIFORM), expand(VALUE_WB_AFFINE)}, '{"uniform", "affine"});
       default: fail($sformatf("unknown run %s", test));
