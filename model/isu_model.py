@@ -224,26 +224,6 @@ def hold_cycles(read_registers, written_banks_by_cycle):
         cycle += 1
 
 
-def read_cycles(read_order, written_banks_by_cycle):
-    # the cycle of R in which each register's read is made; a bank serves its reads in slot order
-    waiting = {}
-    for register in read_order:
-        queue = waiting.setdefault(bank_of(register), [])
-        if register not in queue:
-            queue.append(register)
-    made = {}
-    cycle = 0
-    while waiting:
-        written = written_banks_by_cycle[cycle] if cycle < len(written_banks_by_cycle) else set()
-        for bank in list(waiting):
-            if bank not in written:
-                made[waiting[bank].pop(0)] = cycle
-                if not waiting[bank]:
-                    del waiting[bank]
-        cycle += 1
-    return made
-
-
 @dataclass
 class Commit:
     warp: int
@@ -258,31 +238,57 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
     of commits_by_cycle[k] in its k-th cycle, and the number of cycles that R holds.
 
     A uniform or affine commit of a register whose read is not yet made goes first, so the source (or the old
-    destination) shows that commit's tag with its value. A vector commit writes no bank and changes no source.
+    destination) shows that commit's tag with its value, and the port is chosen again from the source tags that the
+    dispatch will carry. A turn to the vector port reads the old destination from the next cycle on, and a turn to
+    the scalar port drops that read. A vector commit writes no bank and changes no source.
     """
     payload = dispatch_payload(state, warp, instruction, steering_enable)
-    slots = [register for register, valid in instruction.sources]
-    slots.append(instruction.dst)
-    tags = list(payload.source_tags) + [payload.dst_tag]
-    order = [register for slot, register in enumerate(slots) if tags[slot] != VECTOR]
-    written_banks = [{bank_of(commit.register) for commit in commits if commit.tag != VECTOR} for commits in commits_by_cycle]
-    made = read_cycles(order, written_banks)
-    shown = {}
-    for register, cycle in made.items():
-        for commits in commits_by_cycle[:cycle + 1]:
+    registers = [register for register, valid in instruction.sources] + [instruction.dst]
+    used = [valid for register, valid in instruction.sources] + [instruction.dst_valid]
+    shown = list(zip(payload.source_tags, payload.operands))
+    if instruction.dst_valid:
+        shown.append((state.tag(warp, instruction.dst), state.compressed(warp, instruction.dst)))
+    else:
+        shown.append((VECTOR, 0))
+    port = payload.port
+    waiting = [used[slot] and shown[slot][0] != VECTOR for slot in range(3)]
+    waiting.append(port == PORT_VECTOR and used[3] and shown[3][0] != VECTOR)
+    made = [False] * 4
+    cycle = 0
+    holds = 0
+    while any(waiting):
+        commits = commits_by_cycle[cycle] if cycle < len(commits_by_cycle) else []
+        written_banks = {bank_of(commit.register) for commit in commits if commit.tag != VECTOR}
+        turned = False
+        for slot in range(4):
             for commit in commits:
-                if commit.warp == warp and commit.register == register and commit.tag != VECTOR:
-                    shown[register] = (commit.tag, ((commit.stride & WORD) << 32) | (commit.base & WORD))
-    source_tags = list(payload.source_tags)
-    operands = list(payload.operands)
-    for slot, (register, valid) in enumerate(instruction.sources):
-        if valid and source_tags[slot] != VECTOR and register in shown:
-            source_tags[slot], operands[slot] = shown[register]
-    dst_tag, dst_old = payload.dst_tag, payload.dst_old
-    if dst_tag != VECTOR and instruction.dst in shown:
-        dst_tag, dst_old = shown[instruction.dst]
-    holds = max(made.values()) if made else 0
-    return Dispatch(warp, payload.word, payload.port, tuple(source_tags), tuple(operands), dst_tag, dst_old), holds
+                if waiting[slot] and commit.warp == warp and commit.register == registers[slot] and commit.tag != VECTOR:
+                    shown[slot] = (commit.tag, ((commit.stride & WORD) << 32) | (commit.base & WORD))
+                    turned = True
+
+        # a bank serves the first register in slot order that waits for it
+        claimed = {}
+        for slot in range(4):
+            bank = bank_of(registers[slot])
+            if not waiting[slot] or bank in written_banks or claimed.get(bank, registers[slot]) != registers[slot]:
+                continue
+            claimed[bank] = registers[slot]
+            waiting[slot] = False
+            made[slot] = True
+            holds = cycle
+
+        if turned:
+            port = steer(instruction, [tag for tag, _ in shown[:3]], steering_enable)
+            if port == PORT_SCALAR:
+                waiting[3] = False
+            elif used[3] and not made[3] and shown[3][0] != VECTOR:
+                waiting[3] = True
+        cycle += 1
+
+    source_tags = tuple(tag for tag, _ in shown[:3])
+    operands = tuple(value for _, value in shown[:3])
+    dst_tag, dst_old = shown[3] if port == PORT_VECTOR else (VECTOR, 0)
+    return Dispatch(warp, payload.word, port, source_tags, operands, dst_tag, dst_old), holds
 
 
 def writeback_commit_cycle(transfer_cycle):
