@@ -415,7 +415,7 @@ limits at 1.000 ns were worked through it.
 Faults found in the design after revision 1.3
 ----------------------------------------------
 
-Two faults of the commit and register read paths were found in the RTL of
+Three faults of the commit and register read paths were found in the RTL of
 revision 1.3 and in the bank rule of the specification, each reached only
 by a writeback of a register with no result pending or by a fault of the
 shader core that the interface gives an outcome for.
@@ -441,8 +441,7 @@ shader core that the interface gives an outcome for.
      - A uniform or affine write of the register of a read that still waits
        in R records its tag, and the source shows that tag with the value
        that the read returns. The interface's Meeting requests table gives
-       the outcome, including a scalar dispatch whose tag no longer fits
-       its class.
+       the outcome.
      - ``isu_commit_tb`` ``test=held_write`` and ``test=held_read`` (every
        spacing of the write around the select), both failing on the RTL
        before the fix
@@ -456,3 +455,22 @@ shader core that the interface gives an outcome for.
        bypass.
      - ``isu_commit_tb`` ``test=scalar_vector`` and
        ``test=scalar_compressed``, both failing on the RTL before the fix
+   * - C3
+     - Register r holds a uniform value, and a class 1 reader of r and p is
+       selected for the scalar pipe when p commits uniform. An affine
+       writeback of r commits in the reader's R cycle, and with the fix of
+       C1 the source shows that write's tag and value while the port stays
+       the scalar pipe, which then gets an affine source outside class 1
+       and cannot compute an exact result. A class 2 reader with a second
+       affine source does the same, and a uniform write can leave an
+       instruction whose tags fit its class on the vector port.
+     - high
+     - In each held cycle with such a write the operand unit steers the
+       instruction again from the tags that the dispatch will carry. A turn
+       to the vector port reads the old destination. The credit and the
+       issue events are taken as the instruction leaves R, so they follow
+       its final port.
+     - ``isu_commit_tb`` ``test=steer`` and the port check of every
+       dispatch, failing on the RTL before the fix (20 errors in
+       ``test=steer``, 2 each in ``test=held_write`` and
+       ``test=scalar_compressed``); the reference model's checks of a turn

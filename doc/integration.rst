@@ -553,12 +553,16 @@ Revision 1.3 is a 1 GHz speed grade of revision 1.2. It keeps the ports
 and their pin shapes, layers and order, the outline, the macros and their
 places, the power mesh on M8 and M9 and so the bump placements, the
 register map (``ID`` still reads 0x4953_5502) and the behaviour at every
-port in every cycle, except for two outcomes of the interface's Meeting
-requests table. A source whose register gets a uniform or affine write
-while its bank read waits shows that write's tag with its value, and a
-scalar result of a register stands against a vector writeback of it in the
-same cycle. Both arise only from a writeback of a register with no result
-pending or from a fault of the shader core. A shader core can take either
+port in every cycle, except for outcomes of the interface's Meeting
+requests table and the cycle in which an issue is counted. A source whose
+register gets a uniform or affine write while its bank read waits shows
+that write's tag with its value, and the instruction leaves for the port
+that the tags it shows give, and a scalar result of a register stands
+against a vector writeback of it in the same cycle. These arise only from a
+writeback of a register with no result pending or from a fault of the
+shader core. An issue is counted as the instruction leaves the register
+read stage, so a bank conflict that holds it delays its count by as many
+cycles as it delays its dispatch. A shader core can take either
 grade into the same place, and its performance model does not change. The revision is a new
 layout built from the sources, so every view is written again, and ``make
 signoff`` at the revision's commit writes them into ``build/views`` under

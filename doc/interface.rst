@@ -109,10 +109,11 @@ An instruction goes to the scalar pipe when the steering enable (``CTRL[0]``)
 is set, ``full_mask`` is set, ``class`` is not 0, and the tags of its valid
 sources fit its class. An instruction with no valid source and a class other
 than 0 fits. Every other instruction goes to the vector collectors. The tags
-are those in force when the instruction is selected, including a writeback
-committed in the same cycle. The dispatch carries these tags, except for a
-register that is written while its register file read waits, as given in
-Meeting requests.
+are the ones that the dispatch carries: those in force when the instruction
+is selected, including a writeback committed in the same cycle, except for a
+register that is written while its register file read waits, which carries
+the tag of that write (Meeting requests). The steering enable is the one in
+force at the select.
 
 Dispatch payloads
 -----------------
@@ -528,8 +529,10 @@ write to ``ID`` is ignored with an OKAY response.
      - 0
      - scalar results accepted
 
-An issue is counted in the cycle after the instruction is selected. The
-counters wrap at 2^32. A write loads the counter. A write and an event in
+An issue is counted, on the port that it leaves for, in the cycle in which
+the instruction leaves the register read stage: the cycle after its select,
+plus one for each cycle that a bank conflict holds it. The counters wrap at
+2^32. A write loads the counter. A write and an event in
 the same core cycle leave the written value.
 
 The low byte of ``ID`` is the revision of the register map. It is 0x01 in
@@ -659,8 +662,13 @@ Meeting requests
        write committed after the read, or a vector write after the select,
        leaves the tag and value in force at the select. Either way each
        source and old destination carries the tag and value of one write.
-       The port stays the one chosen at the select, so a scalar dispatch
-       can then carry a source tag that its class does not allow.
+       The port follows the source tags that the dispatch carries, as
+       Steering gives it, so such a write can turn a class 1 or 2
+       instruction to the vector collectors, or an instruction selected for
+       them to the scalar pipe. An instruction that turns to the vector
+       collectors then reads its old destination, in the cycle after the
+       write or, when another register of that bank is still to be read,
+       one cycle later.
    * - two reads of one bank for different registers in one instruction
      - one read per cycle; the issue pipeline waits one cycle for each extra read
    * - two reads of one register in one instruction
