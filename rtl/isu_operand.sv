@@ -98,6 +98,7 @@ module isu_operand (
 
   logic [SLOTS-1:0] w2_same;
   logic [SLOTS-1:0] t1_same;
+  logic [SLOTS-1:0] tracked;
   logic [SLOTS-1:0] written;
   logic [SLOTS-1:0] r_written;
   logic [1:0]  r_written_tag [SLOTS];
@@ -297,11 +298,15 @@ module isu_operand (
 
   // A uniform or affine write of a register whose read still waits goes first, and the read then
   // returns the written value, so the source also takes that write's tag. At most one write
-  // reaches a bank in a cycle.
+  // reaches a bank in a cycle. The old destination is followed until its read is made, also
+  // while no read is asked for, because a turn to the vector port adds that read later.
+  assign tracked[2:0] = pending_read[2:0];
+  assign tracked[3] = r_valid & read_inst[6] & ~r_done[3];
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_written
     assign w2_same[i] = w2_valid & (w2_tag != 2'b00) & (w2_warp == r_warp) & (w2_register == {r_row[i], r_bank[i]});
     assign t1_same[i] = t1_valid & (t1_tag != 2'b00) & (t1_warp == r_warp) & (t1_register == {r_row[i], r_bank[i]});
-    assign written[i] = pending_read[i] & (w2_same[i] | t1_same[i]);
+    assign written[i] = tracked[i] & (w2_same[i] | t1_same[i]);
 
     always_ff @(posedge clock) begin
       if (written[i]) begin
