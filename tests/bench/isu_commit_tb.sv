@@ -360,9 +360,9 @@ module isu_commit_tb;
   // The dispatch of an instruction selected in cycle `select`. Its tags and values are those in force at the select.
   // R, the cycle after, makes the bank reads: each bank takes a write first, then the first register in slot order that
   // reads it. A uniform or affine write of a register whose read is still to be made hands that source its own tag and
-  // value, and the port is then chosen again from the tags so far. An instruction that turns to the vector port reads its
-  // old destination from the next cycle on, and one that turns to the scalar port drops that read. Each held cycle delays
-  // the port by one.
+  // value, and the port is then chosen again from the tags so far. The old destination follows such writes until its
+  // read is made, in every held cycle. An instruction that turns to the vector port reads its old destination from the
+  // next cycle on, and one that turns to the scalar port drops that read. Each held cycle delays the port by one.
   function automatic void expect_dispatch(input int id, input int select, output int port, output logic [1:0] tag [4],
                                           output logic [63:0] value [4], output int holds);
     logic [63:0] word;
@@ -374,11 +374,10 @@ module isu_commit_tb;
     logic        done [4];
     logic        claimed [BANKS];
     logic [5:0]  claimed_register [BANKS];
-    logic        left;
+    logic        held;
     logic        turned;
-    logic [1:0]  select_tag;
-    logic [63:0] select_value;
     int          found;
+    int          dst_found;
     int          at;
     int          last_read;
 
@@ -398,36 +397,34 @@ module isu_commit_tb;
       end
     end
 
-    // steering from the same tags, and no old destination on the scalar port
+    // steering from the same tags; only the vector port reads the old destination
     port = steer_scalar(word, {tag[2], tag[1], tag[0]}, CTRL_RESET[0]) ? PORT_SCALAR : PORT_VECTOR;
-    select_tag = tag[3];
-    select_value = value[3];
-    if (port == PORT_SCALAR) begin
-      tag[3] = TAG_VECTOR;
-      value[3] = '0;
-    end
 
     // register read
     for (int slot = 0; slot < 4; slot++) begin
-      waiting[slot] = (tag[slot] != TAG_VECTOR);
+      waiting[slot] = (tag[slot] != TAG_VECTOR) && (slot < 3 || port == PORT_VECTOR);
       done[slot] = 1'b0;
     end
     at = select + 1;
     last_read = select + 1;
-    left = waiting[0] || waiting[1] || waiting[2] || waiting[3];
-    while (left) begin
+    held = waiting[0] || waiting[1] || waiting[2] || waiting[3];
+    while (held) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         claimed[bank] = 1'b0;
         claimed_register[bank] = '0;
       end
       turned = 1'b0;
+      dst_found = -1;
+      if (used[3] && !done[3]) begin
+        dst_found = last_commit(warp, register[3], at - 1, at, 1'b1);
+      end
       for (int slot = 0; slot < 4; slot++) begin
         issued[slot] = 1'b0;
         if (!waiting[slot]) begin
           continue;
         end
         found = last_commit(warp, register[slot], at - 1, at, 1'b1);
-        if (found >= 0) begin
+        if (found >= 0 && slot < 3) begin
           tag[slot] = commit_tag[found];
           value[slot] = commit_value[found];
           turned = 1'b1;
@@ -442,31 +439,33 @@ module isu_commit_tb;
         claimed_register[register[slot][2:0]] = register[slot];
         issued[slot] = 1'b1;
       end
+      held = 1'b0;
       for (int slot = 0; slot < 4; slot++) begin
         if (issued[slot]) begin
           waiting[slot] = 1'b0;
           done[slot] = 1'b1;
           last_read = at;
         end
+        held = held || waiting[slot];
       end
 
-      // steering again after a write
+      // the old destination's write counts in a held cycle only, and then the port is chosen again
+      if (dst_found >= 0 && held) begin
+        tag[3] = commit_tag[dst_found];
+        value[3] = commit_value[dst_found];
+        turned = 1'b1;
+      end
       if (turned) begin
         port = steer_scalar(word, {tag[2], tag[1], tag[0]}, CTRL_RESET[0]) ? PORT_SCALAR : PORT_VECTOR;
         if (port == PORT_SCALAR) begin
           waiting[3] = 1'b0;
         end
-        else if (used[3] && !done[3] && !waiting[3]) begin
-          tag[3] = select_tag;
-          value[3] = select_value;
-          waiting[3] = (select_tag != TAG_VECTOR);
+        else if (used[3] && !done[3] && tag[3] != TAG_VECTOR) begin
+          waiting[3] = 1'b1;
         end
       end
 
-      left = 1'b0;
-      for (int slot = 0; slot < 4; slot++) begin
-        left = left || waiting[slot];
-      end
+      held = waiting[0] || waiting[1] || waiting[2] || waiting[3];
       at++;
       if (at > select + 16) begin
         fail($sformatf("bench fault: reads of instruction %0d never made", id));
@@ -1135,7 +1134,7 @@ module isu_commit_tb;
   // is checked against the tags it shows.
   task automatic steer_case(input string label, input int warp, input logic [63:0] word, input logic [63:0] r_value,
                             input logic [63:0] a_value, input int kind, input logic [63:0] value, input int spacing,
-                            input logic bank_hold);
+                            input logic bank_hold, input int d_spacing, input logic d_vector);
     int writer;
     int reader;
     int p_plan;
@@ -1143,11 +1142,14 @@ module isu_commit_tb;
     int origin;
 
     case_label = {label, bank_hold ? ", q written in r's bank, " : ", ", write_name(kind, spacing)};
+    if (d_spacing != NO_LATE_READER) begin
+      case_label = $sformatf("%s, scalar result of d in T%s", case_label, offset(d_spacing));
+    end
 
     write_register(warp, REGISTER_R, expand(r_value));
     write_register(warp, REGISTER_A, expand(a_value));
     write_register(warp, REGISTER_B, expand(VALUE_B));
-    write_register(warp, REGISTER_D, expand(VALUE_D));
+    write_register(warp, REGISTER_D, d_vector ? vector_lanes(VALUE_D) : expand(VALUE_D));
     writer = add_instruction(warp, instruction(REGISTER_P, 1'b1, '0, 1'b0, '0, 1'b0, '0, 1'b0, 2'd0, 1'b1), cycle + 2);
     reader = add_instruction(warp, word, cycle + 3);
     wait_shown(writer, 60);
@@ -1161,6 +1163,9 @@ module isu_commit_tb;
     end
     else begin
       plans.push_back(plan_writeback(warp, REGISTER_R, expand(value), origin + spacing));
+    end
+    if (d_spacing != NO_LATE_READER) begin
+      plans.push_back(plan_scalar_result(warp, REGISTER_D, VALUE_A_AFFINE, origin + d_spacing));
     end
     if (bank_hold) begin
       for (int late = 1; late <= 2; late++) begin
@@ -1219,10 +1224,10 @@ module isu_commit_tb;
           continue;
         end
         steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_W2, news[shape], spacing,
-                   1'b0);
+                   1'b0, NO_LATE_READER, 1'b0);
         warp++;
         steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_W2, news[shape], spacing,
-                   1'b1);
+                   1'b1, NO_LATE_READER, 1'b0);
         warp++;
       end
     end
@@ -1231,9 +1236,29 @@ module isu_commit_tb;
     foreach (shapes[shape]) begin
       for (int spacing = 0; spacing <= 4; spacing++) begin
         steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_T1, news[shape], spacing,
-                   1'b1);
+                   1'b1, NO_LATE_READER, 1'b0);
         warp++;
       end
+    end
+
+    // A scalar result of the reader's own destination d while it waits in R, a fault of the shader core: the old
+    // destination shows one write whole after a turn to the vector port, and a vector reader whose d was vector at the
+    // select reads it.
+    for (int shape = 2; shape < 8; shape += 5) begin
+      for (int d_spacing = 0; d_spacing <= 3; d_spacing++) begin
+        steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_W2, news[shape], 1,
+                   1'b0, d_spacing, 1'b0);
+        warp++;
+        steer_case(labels[shape], warp % WARPS, shapes[shape], olds[shape], a_values[shape], WRITE_W2, news[shape], 2,
+                   1'b1, d_spacing, 1'b0);
+        warp++;
+      end
+    end
+    for (int d_spacing = 0; d_spacing <= 3; d_spacing++) begin
+      steer_case("vector reader with old destination d vector at the select", warp % WARPS,
+                 instruction(REGISTER_D, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd0, 1'b1), VALUE_R_UNIFORM,
+                 VALUE_A, WRITE_W2, VALUE_R_AFFINE, 2, 1'b1, d_spacing, 1'b1);
+      warp++;
     end
   endtask
 
