@@ -239,8 +239,9 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
 
     A uniform or affine commit of a register whose read is not yet made goes first, so the source (or the old
     destination) shows that commit's tag with its value, and the port is chosen again from the source tags that the
-    dispatch will carry. A turn to the vector port reads the old destination from the next cycle on, and a turn to
-    the scalar port drops that read. A vector commit writes no bank and changes no source.
+    dispatch will carry. The old destination follows such commits in every held cycle until its read is made, also
+    while no read is asked for. A turn to the vector port reads the old destination from the next cycle on, and a turn
+    to the scalar port drops that read. A vector commit writes no bank and changes no source.
     """
     payload = dispatch_payload(state, warp, instruction, steering_enable)
     registers = [register for register, valid in instruction.sources] + [instruction.dst]
@@ -260,11 +261,17 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
         commits = commits_by_cycle[cycle] if cycle < len(commits_by_cycle) else []
         written_banks = {bank_of(commit.register) for commit in commits if commit.tag != VECTOR}
         turned = False
+        destination_write = None
         for slot in range(4):
             for commit in commits:
-                if waiting[slot] and commit.warp == warp and commit.register == registers[slot] and commit.tag != VECTOR:
-                    shown[slot] = (commit.tag, ((commit.stride & WORD) << 32) | (commit.base & WORD))
+                if commit.warp != warp or commit.register != registers[slot] or commit.tag == VECTOR:
+                    continue
+                written = (commit.tag, ((commit.stride & WORD) << 32) | (commit.base & WORD))
+                if slot < 3 and waiting[slot]:
+                    shown[slot] = written
                     turned = True
+                elif slot == 3 and used[3] and not made[3]:
+                    destination_write = written
 
         # a bank serves the first register in slot order that waits for it
         claimed = {}
@@ -277,6 +284,10 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
             made[slot] = True
             holds = cycle
 
+        # the old destination's write counts in a held cycle only
+        if destination_write is not None and any(waiting):
+            shown[3] = destination_write
+            turned = True
         if turned:
             port = steer(instruction, [tag for tag, _ in shown[:3]], steering_enable)
             if port == PORT_SCALAR:

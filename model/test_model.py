@@ -143,6 +143,20 @@ payload, holds = model.dispatch_after_reads(turn, 4, with_destination, False, [[
 check("no turn with steering disabled", payload.port == model.PORT_VECTOR and payload.source_tags == (U, U, V)
       and payload.dst_old == 0xD0D0_D0D0)
 
+# a write of the reader's own destination in R, a fault of the shader core, is followed until the read
+destination_write = model.Commit(4, 11, A, 0x100, 7)
+turn.apply_writeback(4, 13, [0xAAAA_AAAA] * 32, model.FULL_MASK, True)
+payload, holds = model.dispatch_after_reads(turn, 4, with_destination, True, [[to_affine, destination_write]])
+check("old destination written before the turn", payload.port == model.PORT_VECTOR and payload.dst_tag == A
+      and payload.dst_old == (7 << 32) | 0x100 and holds == 1)
+vector_reader = instruction((13, 2), 12, 0)
+late_write = model.Commit(4, 12, A, 0x100, 7)
+payload, holds = model.dispatch_after_reads(turn, 4, vector_reader, True, [[model.Commit(4, 21, U, 9), late_write]])
+check("vector old destination written in a held cycle is read", payload.dst_tag == A and payload.dst_old == (7 << 32) | 0x100
+      and holds == 1)
+payload, holds = model.dispatch_after_reads(turn, 4, vector_reader, True, [[model.Commit(4, 21, U, 9)], [late_write]])
+check("old destination write in the cycle that R leaves", payload.dst_tag == V and payload.dst_old == 0 and holds == 1)
+
 # a vector writeback and a scalar result of one register in one cycle
 both = model.IssueModel()
 both.commit_cycle(writeback=(3, 12, model.expand(0, 1), 0x0000_FFFF), scalar_result=(3, 12, 0xC0DE_0000, 3))
