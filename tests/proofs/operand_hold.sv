@@ -7,6 +7,7 @@ module operand_hold_proof (
   input  logic [15:0]       head_scalar,
   input  logic [32:0]       head_upper,
   input  logic [7:0]        granted_tag,
+  input  logic              steer_enable,
   input  logic              w2_valid,
   input  logic [3:0]        w2_warp,
   input  logic [5:0]        w2_register,
@@ -45,6 +46,8 @@ module operand_hold_proof (
   logic [5:0]   read_register [SLOTS];
 
   logic         reference_hold;
+  logic         reference_vector_charge;
+  logic         reference_scalar_charge;
   logic         reference_ev_issue;
   logic         reference_ev_scalar_issue;
   logic         reference_ev_vector_issue;
@@ -61,6 +64,8 @@ module operand_hold_proof (
   logic [63:0]  reference_x_dst_old;
 
   logic         hold;
+  logic         vector_charge;
+  logic         scalar_charge;
   logic         ev_issue;
   logic         ev_scalar_issue;
   logic         ev_vector_issue;
@@ -160,7 +165,10 @@ module operand_hold_proof (
     .reset           (reset),
     .scan_en         (1'b0),
     .grant           (grant),
+    .steer_enable    (steer_enable),
     .hold            (reference_hold),
+    .vector_charge   (reference_vector_charge),
+    .scalar_charge   (reference_scalar_charge),
     .ev_issue        (reference_ev_issue),
     .ev_scalar_issue (reference_ev_scalar_issue),
     .ev_vector_issue (reference_ev_vector_issue),
@@ -199,7 +207,10 @@ module operand_hold_proof (
     .head_fields     (head_fields),
     .head_tag        (head_tag),
     .head_scalar     (head_scalar),
+    .steer_enable    (steer_enable),
     .hold            (hold),
+    .vector_charge   (vector_charge),
+    .scalar_charge   (scalar_charge),
     .ev_issue        (ev_issue),
     .ev_scalar_issue (ev_scalar_issue),
     .ev_vector_issue (ev_vector_issue),
@@ -271,6 +282,8 @@ module operand_hold_proof (
   always_comb begin
     if (started) begin
       assert (hold == reference_hold);
+      assert (vector_charge == reference_vector_charge);
+      assert (scalar_charge == reference_scalar_charge);
       assert (ev_issue == reference_ev_issue);
       assert (ev_scalar_issue == reference_ev_scalar_issue);
       assert (ev_vector_issue == reference_ev_vector_issue);
@@ -312,7 +325,7 @@ module operand_hold_proof (
   always_comb begin
     if (started) begin
       assert (operand.r_valid == reference.r_valid);
-      assert (operand.r_counted == reference.r_counted);
+      assert (operand.r_steer_enable == reference.r_steer_enable);
       assert (operand.r_warp == reference.r_warp);
       assert (operand.r_done == reference.r_done);
       assert (operand.read_last == reference.read_last);
@@ -322,9 +335,10 @@ module operand_hold_proof (
       assert (operand.r_written == reference.r_written);
       assert (reference.r_valid == (reference_read_select != 16'd0));
       assert ((reference_read_select & (reference_read_select - 16'd1)) == 16'd0);
-      assert (operand.r_need == read_need);
-      assert (operand.r_scalar == read_scalar);
-      assert ((reference.r_done & ~read_need) == 4'd0);
+      assert (operand.r_need == reference.need);
+      assert (operand.r_scalar == reference.scalar);
+      assert ((reference.r_done[2:0] & ~read_need[2:0]) == 3'd0);
+      assert (reference.r_valid | ~reference.r_turned);
     end
   end
 
