@@ -668,7 +668,8 @@ Meeting requests
        them to the scalar pipe. An instruction that turns to the vector
        collectors then reads its old destination, in the cycle after the
        write or, when another register of that bank is still to be read,
-       one cycle later.
+       one cycle later, and the old destination too shows the tag and value
+       of one write.
    * - two reads of one bank for different registers in one instruction
      - one read per cycle; the issue pipeline waits one cycle for each extra read
    * - two reads of one register in one instruction
