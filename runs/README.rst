@@ -261,6 +261,17 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,514 (routed)
      - `r21_commit_repair`_
+   * - r22
+     - 473dbed
+     - revision 1.3 with the second steering: new layout, sign-off with
+       ``--record`` stopped after 23 checks passed, superseded by r23
+     - +28.3
+     - 0
+     -
+     -
+     - 0 (router check)
+     - 9,653 (routed)
+     - `r22_steering_first`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -283,3 +294,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r19_rtl_trials: r19_rtl_trials.rst
 .. _r20_signoff_1ghz: r20_signoff_1ghz.rst
 .. _r21_commit_repair: r21_commit_repair.rst
+.. _r22_steering_first: r22_steering_first.rst
