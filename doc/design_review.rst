@@ -467,10 +467,13 @@ shader core that the interface gives an outcome for.
      - high
      - In each held cycle with such a write the operand unit steers the
        instruction again from the tags that the dispatch will carry. A turn
-       to the vector port reads the old destination. The credit and the
-       issue events are taken as the instruction leaves R, so they follow
-       its final port.
+       to the vector port reads the old destination, which follows the
+       writes of its register until that read is made, so that it too
+       shows one write. The credit and the issue events are taken as the
+       instruction leaves R, so they follow its final port.
      - ``isu_commit_tb`` ``test=steer`` and the port check of every
        dispatch, failing on the RTL before the fix (20 errors in
        ``test=steer``, 2 each in ``test=held_write`` and
-       ``test=scalar_compressed``); the reference model's checks of a turn
+       ``test=scalar_compressed``; 7 in the old destination's cases when
+       it followed only a read asked for); the reference model's checks of
+       a turn
