@@ -13,7 +13,7 @@ The figures in this manual come from run r13, the whole sign-off of a clean
 rebuild of commit e30eec7 with the release bars. Revision 1.1, an ECO on that
 layout, revision 1.2, a new layout with lower power, and revision 1.3, its
 1 GHz speed grade, are described in their own sections, with figures from
-runs r15, r17 and r21.
+runs r15, r17 and r23.
 
 Hand-off views
 --------------
@@ -576,31 +576,31 @@ For the chip the revision changes the following.
 
    * - Figure
      - Revision 1.2 (r17)
-     - Revision 1.3 (r21)
+     - Revision 1.3 (r23)
    * - ``core_clk`` period at SS
      - 1.111 ns
      - 1.000 ns
    * - functional workload
      - 51.6 mW
-     - 57.5 mW
+     - 57.9 mW
    * - scan shift workload
      - 10.1 mW
      - 10.5 mW
    * - worst static drop, functional
      - 2.23% (VDD, placement 5)
-     - 2.38% (VDD, placement 5)
+     - 2.37% (VSS, placement 3)
    * - ``core_clk`` insertion at SS
      - 279.4 to 322.7 ps, mean 295.5
-     - 285.4 to 336.2 ps, mean 303.3
+     - 289.4 to 350.3 ps, mean 311.2
    * - ``core_clk`` insertion at FF
      - 165.2 to 195.8 ps, mean 176.5
-     - 169.1 to 199.7 ps, mean 181.5
+     - 172.6 to 211.3 ps, mean 184.9
    * - ``fabric_clk`` insertion at SS
      - 98.0 to 113.1 ps, mean 107.4
-     - 92.9 to 103.1 ps, mean 102.0
+     - 101.5 to 112.3 ps, mean 111.3
    * - hold at FF inside the block
      - +6.5 ps
-     - +5.8 ps (capture), +6.0 ps (func and shift)
+     - +4.0 ps (capture), +4.1 ps (shift), +5.1 ps (func)
    * - cells in each scan chain
      - 665 or 666
      - 666
@@ -618,13 +618,14 @@ shift are unchanged.
 Release status
 --------------
 
-Revision 1.3 is not yet released. Its working build, run r21, gave SIGNOFF
-PASS for ``isu_1ghz`` with both goals met (57.5 mW and +44.0 ps), but the
+Revision 1.3 is not yet released. Its working build, run r23, gave SIGNOFF
+PASS for ``isu_1ghz`` with both goals met (57.9 mW and +19.8 ps), but the
 shift workload takes 10.5 mW against the 10.3 mW that the revision keeps
 from revision 1.1, and the release run from a clean checkout with the
-release bars has not been run. Its figures above are those of r21. The
-worst functional drop, 2.38% against 2.4%, leaves little room for a chip
-whose bumps or package add to it.
+release bars has not been run. Its figures above are those of r23. The
+worst functional drop, 2.37% against 2.4%, leaves little room for a chip
+whose bumps or package add to it, and hold at FF, +4.0 ps inside the block,
+leaves little for the chip's flat timing.
 
 Revision 1.2 is commit 1c2dce3, and it is signed off. Run r17, a ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with

@@ -8,8 +8,8 @@ Area is the placed standard-cell area without macros.
 
 The RTL was frozen at commit 215c6a4, after run r04 called for no RTL
 change, revision 1.2 changes it again for power (r16), and revision 1.3
-for a core clock of 1.000 ns (r19) and to repair the commit and register
-read paths (r21). The outline at freeze is a die of
+for a core clock of 1.000 ns (r19), to repair the commit and register
+read paths (r21) and to steer again after such a write (r23). The outline at freeze is a die of
 171.72 by 114.48 um, and every revision keeps it. From r04 on, slack and
 hold are the sign-off's own figures, except where a row names the flow's
 timer. The sign-off's figures of
@@ -272,6 +272,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check)
      - 9,653 (routed)
      - `r22_steering_first`_
+   * - r23
+     - 06401ee
+     - revision 1.3 with the second steering and the old destination
+       followed: new layout and whole sign-off of ``isu_1ghz`` with
+       ``--record``: PASS, 57.88 mW; the shift power bound missed (10.49 mW)
+     - +19.8
+     - 0
+     - +4.0
+     -
+     - 0 (router check and kit deck)
+     - 9,575 (routed)
+     - `r23_steering`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -295,3 +307,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r20_signoff_1ghz: r20_signoff_1ghz.rst
 .. _r21_commit_repair: r21_commit_repair.rst
 .. _r22_steering_first: r22_steering_first.rst
+.. _r23_steering: r23_steering.rst
