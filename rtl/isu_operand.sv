@@ -8,6 +8,7 @@ module isu_operand (
   input  logic [7:0]   head_tag [16],
   input  logic [15:0]  head_scalar,
   input  logic         steer_enable,
+  input  logic         credit_wait,
   output logic         hold,
   output logic         vector_charge,
   output logic         scalar_charge,
@@ -279,8 +280,9 @@ module isu_operand (
     end
   end
 
-  assign hold = write_hold | read_hold;
-  assign ev_conflict = hold;
+  // a bank conflict is counted, a wait for the credit of the port after a turn is not
+  assign hold = write_hold | read_hold | credit_wait;
+  assign ev_conflict = write_hold | read_hold;
   assign move = r_valid & ~hold;
   assign ev_issue = move;
   assign ev_scalar_issue = move & r_scalar;

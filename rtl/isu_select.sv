@@ -24,6 +24,7 @@ module isu_select (
   input  logic        vector_return,
   input  logic        scalar_return,
 
+  output logic        credit_wait,
   output logic [15:0] grant,
   output logic [15:0] head_scalar
 );
@@ -58,6 +59,10 @@ module isu_select (
   assign scalar_credit_many = scalar_credit > 3'd1;
   assign vector_credit_ok = vector_charge ? vector_credit_many : vector_credit_any;
   assign scalar_credit_ok = scalar_charge ? scalar_credit_many : scalar_credit_any;
+
+  // A write in R can turn the instruction there to the other port, whose credits were not
+  // checked at its select, so it stays in R until that port has one.
+  assign credit_wait = (vector_charge & ~vector_credit_any) | (scalar_charge & ~scalar_credit_any);
 
   assign w2_compressed = (w2_tag == UNIFORM) | (w2_tag == AFFINE);
   assign w2_affine = (w2_tag == AFFINE);

@@ -103,6 +103,7 @@ module solofra_isu #(
   logic [3:0]  head_pending [16];
 
   logic        hold;
+  logic        credit_wait;
   logic        vector_charge;
   logic        scalar_charge;
   logic [15:0] read_select;
@@ -322,6 +323,7 @@ module solofra_isu #(
     .scalar_charge   (scalar_charge),
     .vector_return   (vector_return),
     .scalar_return   (scalar_return),
+    .credit_wait     (credit_wait),
     .grant           (grant),
     .head_scalar     (head_scalar)
   );
@@ -336,6 +338,7 @@ module solofra_isu #(
     .head_tag        (head_tag),
     .head_scalar     (head_scalar),
     .steer_enable    (steer_enable),
+    .credit_wait     (credit_wait),
     .hold            (hold),
     .vector_charge   (vector_charge),
     .scalar_charge   (scalar_charge),
