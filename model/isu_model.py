@@ -233,16 +233,24 @@ class Commit:
     stride: int = 0
 
 
-def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_cycle):
+def dispatch_after_credit(state, warp, instruction, steering_enable, commits_by_cycle, credit_from=None):
     """Payload of an instruction selected with the register state `state`, whose R stage meets the W2 and T1 commits
-    of commits_by_cycle[k] in its k-th cycle, and the number of cycles that R holds.
+    of commits_by_cycle[k] in its k-th cycle, the cycle of R in which it leaves, and the number of cycles that a bank
+    conflict holds R.
 
     A uniform or affine commit of a register whose read is not yet made goes first, so the source (or the old
     destination) shows that commit's tag with its value, and the port is chosen again from the source tags that the
     dispatch will carry. The old destination follows such commits in every held cycle until its read is made, also
     while no read is asked for. A turn to the vector port reads the old destination from the next cycle on, and a turn
     to the scalar port drops that read. A vector commit writes no bank and changes no source.
+
+    credit_from[port] is the first cycle of R in which the port has a credit, and both ports have one from the first
+    cycle when credit_from is None. The instruction leaves R only in a cycle in which the port that it is steered to
+    has a credit. Only a turn can make it wait, because the select checked the credit of its own port. The wait is a
+    held cycle like any other, but not a bank conflict.
     """
+    if credit_from is None:
+        credit_from = {PORT_VECTOR: 0, PORT_SCALAR: 0}
     payload = dispatch_payload(state, warp, instruction, steering_enable)
     registers = [register for register, valid in instruction.sources] + [instruction.dst]
     used = [valid for register, valid in instruction.sources] + [instruction.dst_valid]
@@ -256,8 +264,8 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
     waiting.append(port == PORT_VECTOR and used[3] and shown[3][0] != VECTOR)
     made = [False] * 4
     cycle = 0
-    holds = 0
-    while any(waiting):
+    conflicts = 0
+    while True:
         commits = commits_by_cycle[cycle] if cycle < len(commits_by_cycle) else []
         written_banks = {bank_of(commit.register) for commit in commits if commit.tag != VECTOR}
         turned = False
@@ -282,10 +290,14 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
             claimed[bank] = registers[slot]
             waiting[slot] = False
             made[slot] = True
-            holds = cycle
+
+        bank_hold = any(waiting)
+        if not bank_hold and cycle >= credit_from[port]:
+            break
+        conflicts += int(bank_hold)
 
         # the old destination's write counts in a held cycle only
-        if destination_write is not None and any(waiting):
+        if destination_write is not None:
             shown[3] = destination_write
             turned = True
         if turned:
@@ -299,7 +311,13 @@ def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_c
     source_tags = tuple(tag for tag, _ in shown[:3])
     operands = tuple(value for _, value in shown[:3])
     dst_tag, dst_old = shown[3] if port == PORT_VECTOR else (VECTOR, 0)
-    return Dispatch(warp, payload.word, port, source_tags, operands, dst_tag, dst_old), holds
+    return Dispatch(warp, payload.word, port, source_tags, operands, dst_tag, dst_old), cycle, conflicts
+
+
+def dispatch_after_reads(state, warp, instruction, steering_enable, commits_by_cycle):
+    # with both credits free R holds for bank conflicts only
+    payload, release, _ = dispatch_after_credit(state, warp, instruction, steering_enable, commits_by_cycle)
+    return payload, release
 
 
 def writeback_commit_cycle(transfer_cycle):

@@ -157,6 +157,74 @@ check("vector old destination written in a held cycle is read", payload.dst_tag 
 payload, holds = model.dispatch_after_reads(turn, 4, vector_reader, True, [[model.Commit(4, 21, U, 9)], [late_write]])
 check("old destination write in the cycle that R leaves", payload.dst_tag == V and payload.dst_old == 0 and holds == 1)
 
+# a turned instruction leaves R with a credit of its new port (Solofra-ISU specification, Credit loop and queue depth)
+credit = model.RegisterState()
+credit.apply_writeback(6, 13, [0xAAAA_AAAA] * 32, model.FULL_MASK, True)
+credit.apply_writeback(6, 21, [9] * 32, model.FULL_MASK, True)
+credit.apply_writeback(6, 2, [1] * 32, model.FULL_MASK, True)
+credit.apply_writeback(6, 11, [0xD0D0_D0D0] * 32, model.FULL_MASK, True)
+credit.apply_writeback(7, 13, model.expand(0, 5), model.FULL_MASK, True)
+credit.apply_writeback(7, 2, [1] * 32, model.FULL_MASK, True)
+vector_full = {model.PORT_VECTOR: 4, model.PORT_SCALAR: 0}
+scalar_full = {model.PORT_VECTOR: 0, model.PORT_SCALAR: 4}
+affine_write = model.Commit(6, 13, A, 0, 5)
+uniform_write = model.Commit(7, 13, U, 0xAAAA_AAAA, 0)
+scalar_reader = instruction((13, 2), None, 1)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, scalar_reader, True, [[affine_write]], vector_full)
+check("turn to a full vector port waits for its credit", payload.port == model.PORT_VECTOR and payload.source_tags == (A, U, V)
+      and payload.operands == (5 << 32, 1, 0) and release == 4 and conflicts == 1)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, scalar_reader, True, [[affine_write]],
+                                                          {model.PORT_VECTOR: 1, model.PORT_SCALAR: 0})
+check("vector credit back by the last read", payload.port == model.PORT_VECTOR and release == 1 and conflicts == 1)
+payload, release, conflicts = model.dispatch_after_credit(credit, 7, instruction((13, 2), None, 1), True, [[uniform_write]], scalar_full)
+check("turn to a full scalar port waits for its credit", payload.port == model.PORT_SCALAR and payload.source_tags == (U, U, V)
+      and payload.operands == (0xAAAA_AAAA, 1, 0) and payload.dst_tag == V and release == 4 and conflicts == 1)
+
+# old destination during the wait
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, instruction((13, 2), 11, 1), True, [[affine_write]], vector_full)
+check("old destination read while the credit is out", payload.port == model.PORT_VECTOR and payload.dst_tag == U
+      and payload.dst_old == 0xD0D0_D0D0 and release == 4 and conflicts == 1)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, instruction((13, 2), 11, 1), True,
+                                                          [[affine_write], [model.Commit(6, 11, A, 0x100, 7)]], vector_full)
+check("old destination read meets a write while the credit is out", payload.dst_tag == A and payload.dst_old == (7 << 32) | 0x100
+      and release == 4 and conflicts == 2)
+vector_destination = instruction((13, 2), 12, 1)
+destination_late = model.Commit(6, 12, A, 0x100, 7)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, vector_destination, True, [[affine_write], [], [destination_late]],
+                                                          vector_full)
+check("vector old destination written while the credit is out is read", payload.port == model.PORT_VECTOR and payload.dst_tag == A
+      and payload.dst_old == (7 << 32) | 0x100 and release == 4 and conflicts == 1)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, vector_destination, True,
+                                                          [[affine_write], [], [], [], [destination_late]], vector_full)
+check("old destination write in the cycle that the credit returns", payload.dst_tag == V and payload.dst_old == 0 and release == 4)
+
+# turns during bank conflicts
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, instruction((21, 13, 2), None, 1), True, [[], [affine_write]],
+                                                          vector_full)
+check("turn during a read conflict waits for the credit", payload.port == model.PORT_VECTOR and payload.source_tags == (U, A, U)
+      and payload.operands == (9, 5 << 32, 1) and release == 4 and conflicts == 2)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, instruction((13, 21, 2), None, 1), True, [[affine_write]],
+                                                          {model.PORT_VECTOR: 5, model.PORT_SCALAR: 0})
+check("credit wait not counted, bank conflicts counted", payload.port == model.PORT_VECTOR and release == 5 and conflicts == 2)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, instruction((13, 21, 2), None, 1), True,
+                                                          [[affine_write], [model.Commit(6, 13, U, 0xAAAA_AAAA, 0)]],
+                                                          {model.PORT_VECTOR: 10, model.PORT_SCALAR: 0})
+check("turn back to the port of the select", payload.port == model.PORT_SCALAR and payload.source_tags == (U, U, U)
+      and payload.operands == (0xAAAA_AAAA, 9, 1) and release == 3 and conflicts == 3)
+
+# no wait without a turn
+other_full = {model.PORT_VECTOR: 10, model.PORT_SCALAR: 0}
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, scalar_reader, True, [], other_full)
+check("no turn, vector port full", payload.port == model.PORT_SCALAR and release == 0 and conflicts == 0)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, scalar_reader, True, [[], [affine_write]], other_full)
+check("write after the read, vector port full", payload.port == model.PORT_SCALAR and payload.source_tags == (U, U, V)
+      and release == 0 and conflicts == 0)
+payload, release, conflicts = model.dispatch_after_credit(credit, 6, instruction((21, 13, 2), None, 1), True, [], other_full)
+check("read conflict without a turn, vector port full", payload.port == model.PORT_SCALAR and release == 1 and conflicts == 1)
+payload, release, conflicts = model.dispatch_after_credit(credit, 7, instruction((13, 2), None, 1), True, [],
+                                                          {model.PORT_VECTOR: 0, model.PORT_SCALAR: 10})
+check("no turn, scalar port full", payload.port == model.PORT_VECTOR and release == 0 and conflicts == 0)
+
 # a vector writeback and a scalar result of one register in one cycle
 both = model.IssueModel()
 both.commit_cycle(writeback=(3, 12, model.expand(0, 1), 0x0000_FFFF), scalar_result=(3, 12, 0xC0DE_0000, 3))
