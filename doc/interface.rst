@@ -531,7 +531,8 @@ write to ``ID`` is ignored with an OKAY response.
 
 An issue is counted, on the port that it leaves for, in the cycle in which
 the instruction leaves the register read stage: the cycle after its select,
-plus one for each cycle that a bank conflict holds it. The counters wrap at
+plus one for each cycle that a bank conflict, or a turn to a full port,
+holds it. The counters wrap at
 2^32. A write loads the counter. A write and an event in
 the same core cycle leave the written value.
 
@@ -669,7 +670,10 @@ Meeting requests
        collectors then reads its old destination, in the cycle after the
        write or, when another register of that bank is still to be read,
        one cycle later, and the old destination too shows the tag and value
-       of one write.
+       of one write. An instruction that turns leaves the register read
+       stage only once its new port has a free queue place, and the issue
+       pipeline waits until then. These waiting cycles are not counted in
+       ``CONFLICT_COUNT``.
    * - two reads of one bank for different registers in one instruction
      - one read per cycle; the issue pipeline waits one cycle for each extra read
    * - two reads of one register in one instruction
