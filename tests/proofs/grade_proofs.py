@@ -17,8 +17,9 @@ REVISION_1_2 = os.path.join(here, "revision_1_2")
 # Revision 1.3 commits a scalar result ahead of a vector writeback of the same register, and
 # gives a source whose bank read waits the tag of the write that it will read. Such a write in R
 # also steers the instruction again, and a port's credit and issue events are taken as the
-# instruction leaves R. A copy of revision 1.2 takes the same edits before each proof, so the
-# proofs still compare the restructured units alone.
+# instruction leaves R. An instruction turned to a port without a credit waits in R, which holds
+# the stage but is not counted as a bank conflict. A copy of revision 1.2 takes the same edits
+# before each proof, so the proofs still compare the restructured units alone.
 COMMIT_REPAIR = os.path.join(here, "commit_repair.patch")
 
 # proof: sources of rtl/, sources of revision 1.2 renamed with the prefix reference_, bad input

@@ -8,6 +8,7 @@ module operand_hold_proof (
   input  logic [32:0]       head_upper,
   input  logic [7:0]        granted_tag,
   input  logic              steer_enable,
+  input  logic              credit_wait,
   input  logic              w2_valid,
   input  logic [3:0]        w2_warp,
   input  logic [5:0]        w2_register,
@@ -166,6 +167,7 @@ module operand_hold_proof (
     .scan_en         (1'b0),
     .grant           (grant),
     .steer_enable    (steer_enable),
+    .credit_wait     (credit_wait),
     .hold            (reference_hold),
     .vector_charge   (reference_vector_charge),
     .scalar_charge   (reference_scalar_charge),
@@ -208,6 +210,7 @@ module operand_hold_proof (
     .head_tag        (head_tag),
     .head_scalar     (head_scalar),
     .steer_enable    (steer_enable),
+    .credit_wait     (credit_wait),
     .hold            (hold),
     .vector_charge   (vector_charge),
     .scalar_charge   (scalar_charge),
@@ -240,7 +243,7 @@ module operand_hold_proof (
   );
 
   // Environment: reset first, then at most one grant, and none while the read stage holds, as the
-  // select makes them. Heads, tags, steering and commits are free in every cycle.
+  // select makes them. Heads, tags, steering, credit waits and commits are free in any cycle.
   always_comb begin
     if (~started) begin
       assume (reset);

@@ -25,6 +25,7 @@ module select_grant_proof (
   logic [30:0] head_fields [16];
   logic [7:0]  head_tag [16];
   logic [3:0]  head_pending [16];
+  logic        credit_wait;
   logic [15:0] grant;
   logic [15:0] head_scalar;
   logic        grant_many;
@@ -57,6 +58,7 @@ module select_grant_proof (
     .scalar_charge (scalar_charge),
     .vector_return (vector_return),
     .scalar_return (scalar_return),
+    .credit_wait   (credit_wait),
     .grant         (grant),
     .head_scalar   (head_scalar)
   );

@@ -25,8 +25,10 @@ module select_loop_select_proof (
   logic [30:0] head_fields [16];
   logic [7:0]  head_tag [16];
   logic [3:0]  head_pending [16];
+  logic        credit_wait;
   logic [15:0] grant;
   logic [15:0] head_scalar;
+  logic        reference_credit_wait;
   logic [15:0] reference_grant;
   logic [15:0] reference_head_scalar;
   logic        started = 1'b0;
@@ -63,6 +65,7 @@ module select_loop_select_proof (
     .scalar_charge (scalar_charge),
     .vector_return (vector_return),
     .scalar_return (scalar_return),
+    .credit_wait   (reference_credit_wait),
     .grant         (reference_grant),
     .head_scalar   (reference_head_scalar)
   );
@@ -89,6 +92,7 @@ module select_loop_select_proof (
     .scalar_charge (scalar_charge),
     .vector_return (vector_return),
     .scalar_return (scalar_return),
+    .credit_wait   (credit_wait),
     .grant         (grant),
     .head_scalar   (head_scalar)
   );
@@ -104,6 +108,7 @@ module select_loop_select_proof (
   // outputs, and the credits and age matrix equal to their counterparts in any state
   always_comb begin
     if (started) begin
+      assert (credit_wait == reference_credit_wait);
       assert (grant == reference_grant);
       assert (head_scalar == reference_head_scalar);
       assert (select.vector_credit == reference.vector_credit);
