@@ -31,6 +31,9 @@ check-tools:
 # four-state simulation of a file list with one top: list, top
 FOUR_STATE = poppy sim -f $(1) --top $(2) --seed 1
 
+# simulation of a file list with one top and one define: list, top, define NAME=VALUE, plusargs
+DEFINED_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads 1 +define+$(3) $(4)
+
 # four-state simulation of a netlist with the kit's cell models, their timing checks off: list,
 # top, plusargs
 NETLIST_SIM = poppy sim -nospecify -f $(1) --top $(2) --seed 1 $(3)
