@@ -59,12 +59,13 @@ top = "isu_grade_tb"
 files = ["tb/isu_tb_pkg.sv", "tb/isu_tb_ahb.sv", "tests/bench/isu_grade_tb.sv"]
 plusargs = ["+test=buffer", "+test=held", "+test=segments", "+test=collide"]
 
-# bank writes of a register whose read waits in R, the steering that they change, and a vector writeback and a
-# scalar result of one register committing together, at the ports
+# bank writes of a register whose read waits in R, the steering that they change and the credit of the port it
+# turns to, and a vector writeback and a scalar result of one register committing together, at the ports
 [[extra_bench]]
 top = "isu_commit_tb"
 files = ["tb/isu_tb_pkg.sv", "tb/isu_tb_ahb.sv", "tests/bench/isu_commit_tb.sv"]
-plusargs = ["+test=held_write", "+test=held_read", "+test=scalar_vector", "+test=scalar_compressed", "+test=steer"]
+plusargs = ["+test=held_write", "+test=held_read", "+test=scalar_vector", "+test=scalar_compressed", "+test=steer",
+            "+test=credit"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -46,11 +46,15 @@ module isu_commit_tb;
   localparam logic [63:0] VALUE_B = {32'h0000_0002, 32'h0000_0040};
   localparam logic [63:0] VALUE_D = {32'h0000_0000, 32'hd0d0_d0d0};
   localparam logic [63:0] VALUE_Q = {32'h0000_0000, 32'h0000_0909};
+  localparam logic [63:0] VALUE_R_TURN = {32'h0000_0014, 32'hb71b_0650};
 
   localparam int WRITE_W2 = 0;
   localparam int WRITE_W2_VECTOR = 1;
   localparam int WRITE_T1 = 2;
   localparam int NO_LATE_READER = 1000;
+
+  // the full port's ready rises this many cycles after T
+  localparam int STALL_RELEASE = 29;
 
   // clocks and resets
   real core_period = 1.000;
@@ -117,7 +121,15 @@ module isu_commit_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
 
+  // The window depth is the design's own unless the define asks for another, which only the project's own
+  // runs at the other depths do.
+`ifdef ISU_COMMIT_TB_DEPTH
+  solofra_isu #(
+    .ISSUE_DEPTH (`ISU_COMMIT_TB_DEPTH)
+  ) dut (
+`else
   solofra_isu dut (
+`endif
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .fabric_clk       (fabric_clk),
@@ -249,6 +261,16 @@ module isu_commit_tb;
   int   dispatched_total = 0;
   int   last_select = LONG_AGO;
   int   last_holds = 0;
+  int   holds_total = 0;
+
+  // back-pressure, and the dispatch that each port holds while its ready is low
+  logic         vector_stall = 1'b0;
+  logic         scalar_stall = 1'b0;
+  logic         port_timed = 1'b1;
+  logic         port_waiting [2] = '{1'b0, 1'b0};
+  logic [331:0] port_payload [2];
+  int           port_last_decode [2][WARPS];
+  int           port_last_record [2][WARPS];
 
   // commits to the tag table and the banks. A writeback's is entered at its transfer, a scalar result's in its own cycle.
   int          commit_count = 0;
@@ -636,8 +658,8 @@ module isu_commit_tb;
         fail($sformatf("bench fault: core reset of %0.2f ns", $realtime - reset_asserted_at));
       end
     end
-    vec_ready = 1'b1;
-    sp_issue_ready = 1'b1;
+    vec_ready = !vector_stall;
+    sp_issue_ready = !scalar_stall;
     if (core_rst_n !== 1'b1) begin
       drive_idle();
       return;
@@ -712,9 +734,32 @@ module isu_commit_tb;
                      record_warp[id], record_word[id]));
     end
 
+    // each port keeps the decode order of each warp
+    if (record_decode[id] <= port_last_decode[port][record_warp[id]]) begin
+      fail($sformatf("%s port: instruction %0d of warp %0d, decoded in cycle %0d, after instruction %0d decoded in cycle %0d",
+                     name, id, record_warp[id], record_decode[id], port_last_record[port][record_warp[id]],
+                     port_last_decode[port][record_warp[id]]));
+    end
+    port_last_decode[port][record_warp[id]] = record_decode[id];
+    port_last_record[port][record_warp[id]] = id;
+
     // The select follows the decode as a lone instruction's does, the commit of its last source, and the previous
-    // instruction's R stage. The measuring instruction itself takes its port cycle as given.
-    if (decode_latency > 0) begin
+    // instruction's R stage. The measuring instruction itself takes its port cycle as given. Under back-pressure only
+    // an exact select is known, and any other instruction is taken as selected as late as its port cycle and its
+    // bank conflicts allow.
+    if (!port_timed) begin
+      select = record_ready[id];
+      if (!record_exact[id]) begin
+        for (int late = 0; late <= 8; late++) begin
+          select = cycle - SELECT_TO_PORT - late;
+          expect_dispatch(id, select, expected_port, tag, value, holds);
+          if (holds == late) begin
+            break;
+          end
+        end
+      end
+    end
+    else if (decode_latency > 0) begin
       select = max2(max2(record_decode[id] + decode_latency - SELECT_TO_PORT, record_ready[id]), last_select + 1 + last_holds);
     end
     else begin
@@ -750,8 +795,12 @@ module isu_commit_tb;
     if (port == PORT_VECTOR && dst_old !== value[3]) begin
       fail($sformatf("vector port: instruction %0d old destination %016h, expected %016h", id, dst_old, value[3]));
     end
-    if (cycle != select + SELECT_TO_PORT + holds) begin
+    if (port_timed && cycle != select + SELECT_TO_PORT + holds) begin
       fail($sformatf("%s port: instruction %0d shown in cycle %0d, expected %0d (select %0d, %0d held)", name, id, cycle,
+                     select + SELECT_TO_PORT + holds, select, holds));
+    end
+    if (!port_timed && cycle < select + SELECT_TO_PORT + holds) begin
+      fail($sformatf("%s port: instruction %0d transferred in cycle %0d, before %0d (select %0d, %0d held)", name, id, cycle,
                      select + SELECT_TO_PORT + holds, select, holds));
     end
 
@@ -765,20 +814,29 @@ module isu_commit_tb;
     record_shown_value[id][3] = dst_old;
     last_select = select;
     last_holds = holds;
+    holds_total += holds;
     dispatched_total++;
   endfunction
 
   function automatic void watch_port(
     input int           port,
     input logic         valid,
+    input logic         ready,
     input logic [3:0]   warp,
     input logic [63:0]  word,
     input logic [7:0]   tags,
     input logic [191:0] operands,
     input logic [63:0]  dst_old
   );
+    logic [331:0] payload;
+
+    payload = {warp, word, tags, operands, dst_old};
     if (valid === 1'b0) begin
-      if ({warp, word, tags, operands, dst_old} !== '0) begin
+      if (port_waiting[port]) begin
+        fail($sformatf("%s dispatch valid fell before its transfer", port_name(port)));
+      end
+      port_waiting[port] = 1'b0;
+      if (payload !== '0) begin
         fail($sformatf("%s dispatch payload not zero while valid is low", port_name(port)));
       end
       return;
@@ -787,6 +845,16 @@ module isu_commit_tb;
       fail($sformatf("%s dispatch valid is %b", port_name(port), valid));
       return;
     end
+    if (port_waiting[port] && payload !== port_payload[port]) begin
+      fail($sformatf("%s dispatch payload changed before its transfer, instruction %016h, then %016h", port_name(port),
+                     port_payload[port][327:264], word));
+    end
+    if (ready !== 1'b1) begin
+      port_waiting[port] = 1'b1;
+      port_payload[port] = payload;
+      return;
+    end
+    port_waiting[port] = 1'b0;
     check_dispatch(port, warp, word, tags, operands, dst_old);
   endfunction
 
@@ -829,8 +897,9 @@ module isu_commit_tb;
       scalar_offered = 1'b0;
     end
 
-    watch_port(PORT_VECTOR, vec_valid, vec_warp, vec_inst, vec_tag, vec_operand, vec_dst_old);
-    watch_port(PORT_SCALAR, sp_issue_valid, sp_issue_warp, sp_issue_inst, {2'b00, sp_issue_tag}, sp_issue_operand, 64'h0);
+    watch_port(PORT_VECTOR, vec_valid, vec_ready, vec_warp, vec_inst, vec_tag, vec_operand, vec_dst_old);
+    watch_port(PORT_SCALAR, sp_issue_valid, sp_issue_ready, sp_issue_warp, sp_issue_inst, {2'b00, sp_issue_tag},
+               sp_issue_operand, 64'h0);
 
     if (dec_valid && dec_ready[dec_warp] === 1'b1) begin
       record_decoded[decode_offer] = 1'b1;
@@ -1262,6 +1331,203 @@ module isu_commit_tb;
     end
   endtask
 
+  // CONFLICT_COUNT over AHB, read while the core is quiet
+  task automatic read_conflicts(output logic [31:0] count);
+    int status;
+    int waits;
+    u_ahb.transfer(1'b0, ADDRESS_COUNTERS + 12'(4 * COUNT_CONFLICT), HSIZE_WORD, HTRANS_NONSEQ, 32'h0, count, status,
+                   waits);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("CONFLICT_COUNT read with response %0d", status));
+    end
+  endtask
+
+  function automatic void stall_port(input int port, input logic stall);
+    if (port == PORT_SCALAR) begin
+      scalar_stall = stall;
+    end
+    else begin
+      vector_stall = stall;
+    end
+  endfunction
+
+  // A reader I of r whose final port has no room. The ready of the full port is held low while four instructions of
+  // other warps take its four places. I waits for p, whose uniform writeback is transferred in cycle T, so I is selected
+  // in T+2 for the other port, unless the writeback of r at its spacing from T commits first and I waits in S for a
+  // credit of the full port. A writeback of r whose commit meets I's read in R turns I to the full port, and I must
+  // then wait in R. The ready rises in T+29. Where it follows, J is decoded after I in its warp and goes to the full
+  // port behind it, and the ready then falls in every third cycle for a while.
+  task automatic credit_case(input string label, input int warp, input logic [63:0] word, input int full_port,
+                             input logic [63:0] r_value, input logic [63:0] value, input int spacing,
+                             input logic bank_hold, input logic follows, inout int turned, inout int waited);
+    int writer;
+    int reader;
+    int follower;
+    int p_plan;
+    int origin;
+    int plans [$];
+    int fillers [$];
+    int holds_before;
+    logic [63:0] filler;
+    logic [31:0] conflicts_before;
+    logic [31:0] conflicts_after;
+
+    case_label = $sformatf("%s, %s port full, ", label, port_name(full_port));
+    if (follows) begin
+      case_label = {case_label, "J behind I, "};
+    end
+    if (bank_hold) begin
+      case_label = {case_label, "q written in r's bank, "};
+    end
+    case_label = {case_label, write_name(WRITE_W2, spacing)};
+
+    write_register(warp, REGISTER_R, expand(r_value));
+    write_register(warp, REGISTER_A, expand(VALUE_A));
+    write_register(warp, REGISTER_B, expand(VALUE_B));
+    write_register(warp, REGISTER_D, expand(VALUE_D));
+    if (full_port == PORT_SCALAR) begin
+      filler = instruction('0, 1'b0, '0, 1'b0, '0, 1'b0, '0, 1'b0, 2'd3, 1'b1);
+    end
+    else begin
+      filler = instruction('0, 1'b0, '0, 1'b0, '0, 1'b0, '0, 1'b0, 2'd0, 1'b1);
+    end
+    writer = add_instruction(warp, instruction(REGISTER_P, 1'b1, '0, 1'b0, '0, 1'b0, '0, 1'b0, 2'd0, 1'b1), cycle + 2);
+    reader = add_instruction(warp, word, cycle + 3);
+    follower = follows ? add_instruction(warp, filler, cycle + 4) : reader;
+    wait_shown(writer, 60);
+    wait_decoded(follower, 20);
+    read_conflicts(conflicts_before);
+    holds_before = holds_total;
+
+    // fill the port
+    stall_port(full_port, 1'b1);
+    for (int other = 1; other <= 4; other++) begin
+      fillers.push_back(add_instruction((warp + other) % WARPS, filler, cycle + 2));
+    end
+    foreach (fillers[index]) begin
+      wait_decoded(fillers[index], 20);
+    end
+    wait_cycles(decode_latency + 4);
+    if (!port_waiting[full_port]) begin
+      fail($sformatf("bench fault: the %s port holds no instruction", port_name(full_port)));
+    end
+
+    origin = cycle + 6;
+    p_plan = plan_writeback(warp, REGISTER_P, expand(VALUE_LANES_ONE), origin);
+    plans.push_back(plan_writeback(warp, REGISTER_R, expand(value), origin + spacing));
+    if (bank_hold) begin
+      for (int late = 1; late <= 2; late++) begin
+        if (spacing != late) begin
+          plans.push_back(plan_writeback(warp, REGISTER_Q, expand(VALUE_Q), origin + late));
+        end
+      end
+    end
+
+    // a write of r before the select leaves I waiting in S for the full port, and its select is not known
+    record_ready[reader] = origin + WRITEBACK_TO_COMMIT;
+    record_exact[reader] = spacing > 0;
+    wait_until(origin + STALL_RELEASE);
+    stall_port(full_port, 1'b0);
+
+    if (follows) begin
+      for (int step = 0; step < 12; step++) begin
+        wait_cycles(1);
+        stall_port(full_port, step % 3 == 2);
+      end
+      stall_port(full_port, 1'b0);
+    end
+    wait_shown(reader, 60);
+    if (follows) begin
+      wait_shown(follower, 10);
+    end
+    foreach (fillers[index]) begin
+      wait_shown(fillers[index], 10);
+    end
+    check_transfer(p_plan, "writeback of p");
+    foreach (plans[index]) begin
+      check_transfer(plans[index], "write of r or q");
+    end
+    if (record_port[reader] == full_port) begin
+      if (spacing > 0) begin
+        turned++;
+      end
+      else begin
+        waited++;
+      end
+    end
+    if (record_dispatched[reader]) begin
+      $display("%s: I on the %s", case_label, shown(reader, "T", origin));
+    end
+    else begin
+      $display("%s: I not dispatched", case_label);
+    end
+    return_result(reader, VALUE_P);
+    drain(100);
+
+    // bank conflicts count, and the wait for a credit does not
+    read_conflicts(conflicts_after);
+    if (conflicts_after - conflicts_before != 32'(holds_total - holds_before)) begin
+      fail($sformatf("CONFLICT_COUNT rose by %0d, expected %0d bank conflict cycles", conflicts_after - conflicts_before,
+                     holds_total - holds_before));
+    end
+    read_back(warp);
+    case_total++;
+  endtask
+
+  task automatic run_credit();
+    logic [63:0] shapes [$];
+    string labels [$];
+    logic bank_holds [$];
+    logic follows [$];
+    int spacings [$];
+    int warp;
+    int turned;
+    int waited;
+
+    shapes = '{instruction('0, 1'b0, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_A, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd1, 1'b1),
+               instruction(REGISTER_D, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction(REGISTER_D, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, '0, 1'b0, 2'd1, 1'b1),
+               instruction(REGISTER_D, 1'b1, REGISTER_A, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd1, 1'b1),
+               instruction('0, 1'b0, REGISTER_B, 1'b1, REGISTER_R, 1'b1, REGISTER_P, 1'b1, 2'd2, 1'b1)};
+    labels = '{"class 1", "class 1", "class 1", "class 1, a uniform in r's bank", "class 1 with old destination d",
+               "class 1 with old destination d", "class 1 with old destination d, a uniform in r's bank",
+               "class 2, b affine"};
+    bank_holds = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    follows = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+    spacings = '{-3, -2, -1, 1, 2, 3, 4};
+    warp = 2;
+    turned = 0;
+    waited = 0;
+    port_timed = 1'b0;
+
+    // r uniform then affine, so a turn goes to the vector port, and the mirror case
+    for (int full_port = PORT_VECTOR; full_port <= PORT_SCALAR; full_port++) begin
+      foreach (shapes[shape]) begin
+        foreach (spacings[index]) begin
+          if (full_port == PORT_VECTOR) begin
+            credit_case({labels[shape], ", r uniform then affine"}, warp % WARPS, shapes[shape], full_port,
+                        VALUE_R_UNIFORM, VALUE_R_TURN, spacings[index], bank_holds[shape], follows[shape], turned,
+                        waited);
+          end
+          else begin
+            credit_case({labels[shape], ", r affine then uniform"}, warp % WARPS, shapes[shape], full_port,
+                        VALUE_R_TURN, VALUE_WB_UNIFORM, spacings[index], bank_holds[shape], follows[shape], turned,
+                        waited);
+          end
+          warp++;
+        end
+      end
+    end
+
+    $display("%0d cases turned in R to the full port, %0d selected for it", turned, waited);
+    if (turned == 0 || waited == 0) begin
+      fail("bench fault: no case turned to the full port, or none was selected for it");
+    end
+  endtask
+
   // A writeback and a scalar result of one register in one cycle, which only a fault of the shader core brings about.
   // The scalar instruction S writes r and the reader K of r waits. In cycle t-1 a writeback of r is transferred, and in
   // cycle t the result of S. A late reader L of r is decoded in cycle t+late, and a reader decoded after both commits
@@ -1374,12 +1640,22 @@ module isu_commit_tb;
     join_none
 
     $display("run %s, core period %0.3f ns", test, core_period);
+`ifdef ISU_COMMIT_TB_DEPTH
+    $display("issue window depth %0d", dut.ISSUE_DEPTH);
+`endif
+    for (int port = 0; port < 2; port++) begin
+      for (int warp = 0; warp < WARPS; warp++) begin
+        port_last_decode[port][warp] = LONG_AGO;
+        port_last_record[port][warp] = 0;
+      end
+    end
     reset_both();
     measure_latency();
     case (test)
       "held_write": run_held_write();
       "held_read": run_held_read();
       "steer": run_steer();
+      "credit": run_credit();
       "scalar_vector": run_meeting('{vector_lanes(VALUE_WB_AFFINE)}, '{"vector"});
       "scalar_compressed": run_meeting('{expand(VALUE_WB_UNIFORM), expand(VALUE_WB_AFFINE)}, '{"uniform", "affine"});
       default: fail($sformatf("unknown run %s", test));
