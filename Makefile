@@ -128,6 +128,20 @@ reset-check:
 	$(call FOUR_STATE,build/reset/files.f,isu_reset_tb) > build/reset/reset_check.log 2>&1 || { tail -n 20 build/reset/reset_check.log; exit 1; }
 	@grep '^RESET PASS' build/reset/reset_check.log
 
+# the commit bench's credit run at the window depths other than the design's own, which the
+# sign-off's benches never override
+.PHONY: depth-bench
+depth-bench:
+	@mkdir -p build/depth
+	@printf '%s\n' $(SOURCES) sim/*.v tb/cells/*.v tb/isu_tb_pkg.sv tb/isu_tb_ahb.sv tests/bench/isu_commit_tb.sv > build/depth/files.f
+	@for depth in 1 3; do \
+	  log=build/depth/credit_depth$$depth.log; \
+	  $(call DEFINED_SIM,build/depth/files.f,isu_commit_tb,ISU_COMMIT_TB_DEPTH=$$depth,+test=credit) > $$log 2>&1; \
+	  grep -qx "issue window depth $$depth" $$log && tail -n 1 $$log | grep -qx 'BENCH PASS' \
+	    || { tail -n 20 $$log; echo "depth $$depth: FAIL, see $$log"; exit 1; }; \
+	  echo "depth $$depth: BENCH PASS"; \
+	done
+
 # reference model self-test
 model:
 	python3 model/test_model.py
@@ -140,7 +154,7 @@ ci-sources:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sources
 
 # every step runs, whichever fails, and the last line counts them
-CI_STEPS = docs model reset-check check-design early check-targets equivalence scan-sim mutant-proofs power-proofs grade-proofs-ci ci-sources
+CI_STEPS = docs model reset-check depth-bench check-design early check-targets equivalence scan-sim mutant-proofs power-proofs grade-proofs-ci ci-sources
 
 ci:
 	@passed=0; failed=0; \

@@ -415,7 +415,7 @@ limits at 1.000 ns were worked through it.
 Faults found in the design after revision 1.3
 ----------------------------------------------
 
-Three faults of the commit and register read paths were found in the RTL of
+Four faults of the commit and register read paths were found in the RTL of
 revision 1.3 and in the bank rule of the specification, each reached only
 by a writeback of a register with no result pending or by a fault of the
 shader core that the interface gives an outcome for.
@@ -477,3 +477,19 @@ shader core that the interface gives an outcome for.
        ``test=scalar_compressed``; 7 in the old destination's cases when
        it followed only a read asked for); the reference model's checks of
        a turn
+   * - C4
+     - With the fix of C3, a class 1 reader selected for the scalar pipe
+       turns to the vector port when an affine writeback of its source
+       commits in its R cycle, while the vector port's four places are taken
+       and its ready is low. R released it anyway, the credit wrapped from 0
+       to 7, and the full queue overwrote its oldest entry, so three waiting
+       dispatches and the reader were lost. A uniform write that turns an
+       instruction to a full scalar port does the same.
+     - high
+     - R also holds while the port that its instruction now leaves for has
+       no credit. The wait is not a bank conflict and is not counted in
+       ``CONFLICT_COUNT``. Without a turn it never occurs.
+     - ``isu_commit_tb`` ``test=credit`` (112 cases, also at window depths 1
+       and 3), failing on the RTL before the fix with 20 errors, the first
+       for the reader not dispatched within 60 cycles; the reference
+       model's checks of a turn to a full port
