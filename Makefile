@@ -165,8 +165,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # revision 1.2's scoreboard and counter clock gates against the next state of the registers
-# behind them, the fill lookup against revision 1.1's scoreboard, and the grant as that proof
-# takes it from the select. each proof also runs on a bad input of its own, which must fail.
+# behind them, the fill lookup against revision 1.1's scoreboard, the grant as that proof
+# takes it from the select, and the dispatch credits against the queues. each proof also runs
+# on a bad input of its own, which must fail.
 .PHONY: power-proofs
 power-proofs:
 	python3 tests/proofs/power_proofs.py build/power_proofs

@@ -20,6 +20,7 @@ proofs = {
     "counter_gate": (["isu_counters.sv"], ["isu_counters.sv"], "counter_gate_write.patch"),
     "scoreboard_lookup": (["isu_scoreboard.sv"], ["isu_scoreboard.sv"], "lookup_bypass.patch"),
     "select_grant": (["isu_select.sv"], [], "select_grant_waiting.patch"),
+    "credit_loop": (["isu_select.sv", "isu_operand.sv", "isu_dispatch.sv"], [], "credit_loop_hold.patch"),
 }
 
 parser = argparse.ArgumentParser()
