@@ -492,4 +492,5 @@ shader core that the interface gives an outcome for.
      - ``isu_commit_tb`` ``test=credit`` (112 cases, also at window depths 1
        and 3), failing on the RTL before the fix with 20 errors, the first
        for the reader not dispatched within 60 cycles; the reference
-       model's checks of a turn to a full port
+       model's checks of a turn to a full port; the ``credit_loop`` proof
+       (``make power-proofs``), whose bad input without the wait fails
