@@ -26,19 +26,19 @@ isu_1ghz,bench_scalar_issue_per_kcycle,1000
 isu_1ghz,bench_shift_window_end_ns,9787
 isu_1ghz,bench_shift_window_start_ns,7787
 isu_1ghz,bench_writeback_per_kcycle,1000
-isu_1ghz,cell_area_um2,9574.79
+isu_1ghz,cell_area_um2,9391.4
 isu_1ghz,core_area_um2,18464.6
 isu_1ghz,die_area_um2,19658.5
-isu_1ghz,excepted_endpoints,11606
+isu_1ghz,excepted_endpoints,11528
 isu_1ghz,exceptions,14
-isu_1ghz,hold_slack_ns,0.004014
+isu_1ghz,hold_slack_ns,0.004892
 isu_1ghz,max_delays_ns,3.5
 isu_1ghz,period_ns,1
-isu_1ghz,power_mw,57.8833
-isu_1ghz,setup_slack_ns,0.019783
-isu_1ghz,synth_cells,51776
-isu_1ghz,timed_endpoints,79505
-isu_1ghz,wire_length_um,536081
+isu_1ghz,power_mw,57.2228
+isu_1ghz,setup_slack_ns,0.0271
+isu_1ghz,synth_cells,52029
+isu_1ghz,timed_endpoints,79353
+isu_1ghz,wire_length_um,519645
 isu_freeze,bench_cycles,3950
 isu_freeze,bench_dispatch_latency_cycles,3
 isu_freeze,bench_issue_per_kcycle,1000
