@@ -9,7 +9,8 @@ Area is the placed standard-cell area without macros.
 The RTL was frozen at commit 215c6a4, after run r04 called for no RTL
 change, revision 1.2 changes it again for power (r16), and revision 1.3
 for a core clock of 1.000 ns (r19), to repair the commit and register
-read paths (r21) and to steer again after such a write (r23). The outline at freeze is a die of
+read paths (r21), to steer again after such a write (r23) and to wait for the credit of the port
+that such a turn gives (r24). The outline at freeze is a die of
 171.72 by 114.48 um, and every revision keeps it. From r04 on, slack and
 hold are the sign-off's own figures, except where a row names the flow's
 timer. The sign-off's figures of
@@ -284,6 +285,18 @@ the last recorded run stand in ``signoff.csv``.
      - 0 (router check and kit deck)
      - 9,575 (routed)
      - `r23_steering`_
+   * - r24
+     - edf5015
+     - revision 1.3 with the credit wait of a turned instruction: new
+       layout and whole sign-off of ``isu_1ghz`` with ``--record``: PASS,
+       57.22 mW; the shift power bound missed (10.38 mW)
+     - +27.1
+     - 0
+     - +4.9
+     -
+     - 0 (router check and kit deck)
+     - 9,391 (routed)
+     - `r24_credit_wait`_
 
 .. _r01_depth: r01_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -308,3 +321,4 @@ the last recorded run stand in ``signoff.csv``.
 .. _r21_commit_repair: r21_commit_repair.rst
 .. _r22_steering_first: r22_steering_first.rst
 .. _r23_steering: r23_steering.rst
+.. _r24_credit_wait: r24_credit_wait.rst
