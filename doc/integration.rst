@@ -13,7 +13,7 @@ The figures in this manual come from run r13, the whole sign-off of a clean
 rebuild of commit e30eec7 with the release bars. Revision 1.1, an ECO on that
 layout, revision 1.2, a new layout with lower power, and revision 1.3, its
 1 GHz speed grade, are described in their own sections, with figures from
-runs r15, r17 and r23.
+runs r15, r17 and r24.
 
 Hand-off views
 --------------
@@ -557,7 +557,8 @@ port in every cycle, except for outcomes of the interface's Meeting
 requests table and the cycle in which an issue is counted. A source whose
 register gets a uniform or affine write while its bank read waits shows
 that write's tag with its value, and the instruction leaves for the port
-that the tags it shows give, and a scalar result of a register stands
+that the tags it shows give, once that port has a free queue place, and a
+scalar result of a register stands
 against a vector writeback of it in the same cycle. These arise only from a
 writeback of a register with no result pending or from a fault of the
 shader core. An issue is counted as the instruction leaves the register
@@ -576,31 +577,31 @@ For the chip the revision changes the following.
 
    * - Figure
      - Revision 1.2 (r17)
-     - Revision 1.3 (r23)
+     - Revision 1.3 (r24)
    * - ``core_clk`` period at SS
      - 1.111 ns
      - 1.000 ns
    * - functional workload
      - 51.6 mW
-     - 57.9 mW
+     - 57.2 mW
    * - scan shift workload
      - 10.1 mW
-     - 10.5 mW
+     - 10.4 mW
    * - worst static drop, functional
      - 2.23% (VDD, placement 5)
-     - 2.37% (VSS, placement 3)
+     - 2.34% (VDD, placement 5)
    * - ``core_clk`` insertion at SS
      - 279.4 to 322.7 ps, mean 295.5
-     - 289.4 to 350.3 ps, mean 311.2
+     - 283.3 to 322.7 ps, mean 299.1
    * - ``core_clk`` insertion at FF
      - 165.2 to 195.8 ps, mean 176.5
-     - 172.6 to 211.3 ps, mean 184.9
+     - 168.2 to 192.7 ps, mean 179.9
    * - ``fabric_clk`` insertion at SS
      - 98.0 to 113.1 ps, mean 107.4
-     - 101.5 to 112.3 ps, mean 111.3
+     - 93.3 to 107.0 ps, mean 102.3
    * - hold at FF inside the block
      - +6.5 ps
-     - +4.0 ps (capture), +4.1 ps (shift), +5.1 ps (func)
+     - +4.9 ps (capture and shift), +5.7 ps (func)
    * - cells in each scan chain
      - 665 or 666
      - 666
@@ -618,13 +619,13 @@ shift are unchanged.
 Release status
 --------------
 
-Revision 1.3 is not yet released. Its working build, run r23, gave SIGNOFF
-PASS for ``isu_1ghz`` with both goals met (57.9 mW and +19.8 ps), but the
-shift workload takes 10.5 mW against the 10.3 mW that the revision keeps
+Revision 1.3 is not yet released. Its working build, run r24, gave SIGNOFF
+PASS for ``isu_1ghz`` with both goals met (57.2 mW and +27.1 ps), but the
+shift workload takes 10.4 mW against the 10.3 mW that the revision keeps
 from revision 1.1, and the release run from a clean checkout with the
-release bars has not been run. Its figures above are those of r23. The
-worst functional drop, 2.37% against 2.4%, leaves little room for a chip
-whose bumps or package add to it, and hold at FF, +4.0 ps inside the block,
+release bars has not been run. Its figures above are those of r24. The
+worst functional drop, 2.34% against 2.4%, leaves little room for a chip
+whose bumps or package add to it, and hold at FF, +4.9 ps inside the block,
 leaves little for the chip's flat timing.
 
 Revision 1.2 is commit 1c2dce3, and it is signed off. Run r17, a ``make

@@ -13,7 +13,7 @@ four of them and the chip 384.
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed design of revision 1.3, run r23 (die 171.7 by 114.5 um): the eight affine register
+*Routed design of revision 1.3, run r24 (die 171.7 by 114.5 um): the eight affine register
 file banks in two columns with their pins facing inward, the instruction
 buffer at the north, signals on M1 to M7. Drawn by `flow/images.tcl` and
 reduced (`make doc/images/routed.png`).*
@@ -30,31 +30,33 @@ proved equal to revision 1.2's from reset; the layout places SLVT where
 the slack calls for it, and the power grid has strap pairs over the
 register file bank columns. The specification's section Revision 1.3 gives
 the path classes, the changes and their results. Revision 1.3 also carries
-the repair of three faults of the commit and register read paths (rows C1
-to C3 of the design review): a source or old destination whose register is
+the repair of four faults of the commit and register read paths (rows C1
+to C4 of the design review): a source or old destination whose register is
 written while its bank read waits shows that write's tag with its value,
-the instruction then goes to the port that the tags it shows give, and a
-scalar result stands against a vector writeback of the same register in
-one cycle.
+the instruction then goes to the port that the tags it shows give, once
+that port has a credit, and a scalar result stands against a vector
+writeback of the same register in one cycle.
 
-Run r23, the working build of commit 06401ee with `--record`, a new layout
+Run r24, the working build of commit edf5015 with `--record`, a new layout
 from synthesis, gave **SIGNOFF PASS for `isu_1ghz`** with 29 checks passed
-and both goals met (57.88 mW of at most 59.0, setup +19.8 ps of at least
+and both goals met (57.22 mW of at most 59.0, setup +27.1 ps of at least
 +10 ps). Revision 1.3 is **not signed off** yet:
 
-- the shift workload takes 10.49 mW against the 10.3 mW bound that the
+- the shift workload takes 10.38 mW against the 10.3 mW bound that the
   revision keeps (`signoff/pending`), so the IR report step fails and the
   IR reports of the views are not written;
 - the release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout with an empty build folder, has not been run on revision 1.3.
 
-In r23 every other check of the project passed on the final layout: both IR
+In r24 every other check of the project passed on the final layout: both IR
 analyses at all eight placements, the clock report, the floorplan and scan
 targets, the checks of the abstract, the netlist, the six hand-off
 constraint files and both timing models, and the scan shift simulation of
 all 16 chains from the views (run after the make target, which the IR
-report step had stopped before them). The make target peaked at 28.7 GB of
-memory.
+report step had stopped before them). The make target peaked at 29.7 GB of
+memory. The sign-off of r24 ran before the commit bench's `test=credit`
+joined its extra benches; the function checks with it passed on their own
+at commit 691ab15.
 
 Earlier releases stay buildable from their commits:
 
@@ -67,44 +69,45 @@ Earlier releases stay buildable from their commits:
 Release 1.0 (commit 3b82c3c, run r10) was not signed off, because of its
 timing models; release 1.0.1 replaced them on the same layout.
 
-The thinnest margins of revision 1.3 are the functional IR drop, 2.37%
-against 2.4%, hold at FF, +4.0 ps inside the block at a counter's load from
-the AHB crossing in capture, which the chip's flat timing must confirm, and
-setup at SS, +19.8 ps from `vec_ready` into the vector queue and +21.1 ps
-from `wb_data` into the detector.
+The thinnest margins of revision 1.3 are the functional IR drop, 2.34%
+against 2.4%, hold at FF, +4.9 ps inside the block from `wb_data` into the
+detector's lane register in capture and shift, which the chip's flat timing
+must confirm, and setup at SS, +27.1 ps from `wb_data` into the detector
+and +31.0 ps in the select loop.
 
-The figures below come from run r23 on commit 06401ee, except where a row
-names another run. The commits after it change the run records and
-documents.
+The figures below come from run r24 on commit edf5015, except where a row
+names another run. The commits after it add the tests, a proof and the
+documents of the credit wait, and a simulation command to the tools' make
+include; none changes the RTL, constraints or flow.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Functional power (revision 1.3) | at most 59.0 mW, the sign-off's goal | 57.88 mW, 57.9 pJ a cycle against 57.4 in revision 1.2 | met |
-| Shift power | at most revision 1.1's 10.3 mW | 10.49 mW | **missed** |
-| Setup margin at SS | at least +10 ps in every mode | +19.8 ps in func, +97.5 ps in capture and shift | met |
-| Core clock at SS, setup | 1.000 ns, no negative slack | +19.8 ps in func (sign-off, SS) | met |
-| Hold, every mode, SS and FF | no negative slack | +4.0 ps at FF, +21.4 ps at SS | met |
+| Functional power (revision 1.3) | at most 59.0 mW, the sign-off's goal | 57.22 mW, 57.2 pJ a cycle against 57.4 in revision 1.2 | met |
+| Shift power | at most revision 1.1's 10.3 mW | 10.38 mW | **missed** |
+| Setup margin at SS | at least +10 ps in every mode | +27.1 ps in func, +102.0 ps in capture and shift | met |
+| Core clock at SS, setup | 1.000 ns, no negative slack | +27.1 ps in func (sign-off, SS) | met |
+| Hold, every mode, SS and FF | no negative slack | +4.9 ps at FF, +21.2 ps at SS | met |
 | Port budgets | the specification's budget per interface, in ps | every port within its budget (slack check, all modes and corners) | met |
-| Scan enable in capture | settles within one `test_clk` period | tree 172.1 to 368.1 ps at SS; slack +673.0 ps setup at SS, +14.6 ps hold at FF | met |
-| Clock groups | mean arrivals within 5% of the port clock's period | 7.5 ps in func, 14.9 ps in capture at SS | met |
+| Scan enable in capture | settles within one `test_clk` period | tree 221.1 to 363.1 ps at SS; slack +632.1 ps setup at SS, +49.0 ps hold at FF | met |
+| Clock groups | mean arrivals within 5% of the port clock's period | 8.4 ps in func, 10.7 ps in capture at SS | met |
 | Issue rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Vector writeback rate | at least 1,000 per 1,000 cycles | 1,000 (`test=workload`) | met |
 | Select to dispatch port | at most 5 cycles | 3 (`test=workload`) | met |
-| Synthesized cells | about 50,000 (at most 100,000) | 51,776 | met |
+| Synthesized cells | about 50,000 (at most 100,000) | 52,029 | met |
 | Issue-window depth | 1 to 3, nearest 50,000 cells | 2 (r01) | set |
 | Outline | die at most 19,659 um2 (the specification's goal), the outline frozen with the RTL | 171.72 by 114.48 um, 19,658.5 um2 | met |
-| Utilization | 3:2 at 56% for the frozen netlist | 56.0% for the frozen netlist, 57.5% for revision 1.3's at the floorplan, 69.5% after routing | met |
-| SLVT share | at most 35% of cells | 6,271 of 68,087 cells, 9.2% (routed) | met |
-| Hold buffers | under 8% of cell area | 636.4 of 9,574.8 um2, 6.65% (routed) | met |
+| Utilization | 3:2 at 56% for the frozen netlist | 56.0% for the frozen netlist, 57.6% for revision 1.3's at the floorplan, 68.5% after routing | met |
+| SLVT share | at most 35% of cells | 1,224 of 66,201 cells, 1.8% (routed) | met |
+| Hold buffers | under 8% of cell area | 521.8 of 9,391.4 um2, 5.56% (routed) | met |
 | Scan chains | 16, balanced within 2% | 16 chains of 666 cells, 0.00% spread; the shift simulation passes all 16 on the final netlist of the views | met |
-| Static IR drop, functional | 2.4% at the simulated power, each rail, eight bump placements | 2.37% worst (VSS, placement 3) at 57.9 mW | met |
-| Static IR drop, shift | 2.4% at the simulated power, each rail, eight bump placements | 0.43% worst (VSS, placement 3) | met |
+| Static IR drop, functional | 2.4% at the simulated power, each rail, eight bump placements | 2.34% worst (VDD, placement 5) at 57.2 mW | met |
+| Static IR drop, shift | 2.4% at the simulated power, each rail, eight bump placements | 0.42% worst (VSS, placement 6) | met |
 | Router, DRC and LVS | no violation, the kit's deck | 0 router violations; drc and lvs pass | met |
 | Coverage | 90% of lines and branches | 100% and 100%, with the extra benches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; one survivor proved equal to the sources (`make mutant-proofs`), one unreachable and not proved (r19) | met |
-| Equivalence to revision 1.2 | each changed unit, cycle by cycle from reset | eight proofs against revision 1.2's units with the same commit repairs and second steering, each seen to fail on a bad input (`make grade-proofs`) | met |
+| Equivalence to revision 1.2 | each changed unit, cycle by cycle from reset | eight proofs against revision 1.2's units with the same commit repairs, second steering and credit wait, each seen to fail on a bad input (`make grade-proofs`) | met |
 | Equivalence | the final netlist against the synthesized netlist and the RTL | equiv and rtl pass | met |
-| Hand-off views | every view passes its check on one clean build | the abstract, netlist, six constraint files, both timing models (largest gap 5.2 ps of 18.7 allowed at SS) and the chain description pass; the IR reports are not written while the shift power bound is missed, and the release run is not run | open |
+| Hand-off views | every view passes its check on one clean build | the abstract, netlist, six constraint files, both timing models (largest gap 4.8 ps of 17.8 allowed at SS) and the chain description pass; the IR reports are not written while the shift power bound is missed, and the release run is not run | open |
 
 The design is flat, so there is no hierarchy to time flat. The power and IR
 figures are estimates, since the memories have placeholder views. The
@@ -149,11 +152,11 @@ describe each view.
 
 The test command is `make ci` (what `.ci/run` calls): it checks the
 documents, runs the reference model's self-test, runs the four-state reset
-check, takes the design through placement, checks the constraints in every
+check and the commit bench's credit run at window depths 1 and 3, takes the design through placement, checks the constraints in every
 mode, runs the early sign-off on the placed design, holds the layout to the
 floorplan and scan targets, proves the placed netlist equal to the RTL,
 runs the scan shift simulation, the mutant proofs, the proofs of the
-clock gate enables and the proofs of revision 1.3's units (all but the
+clock gate enables and of the dispatch credits, the proofs of revision 1.3's units (all but the
 window's, which takes about 15 minutes), and runs the sign-off's function
 checks (testbench, coverage and mutants, with the extra benches of
 `tests/bench`).
