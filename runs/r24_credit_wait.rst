@@ -3,7 +3,8 @@ r24: the credit of a turned instruction, new layout and sign-off
 
 This run is the working build of revision 1.3 at commit edf5015, whose RTL
 (commit 702f270) repairs the fault of row C4 of the design review. ``make
-route`` built the layout from synthesis in the build folder of r23, and
+route`` built the layout from synthesis in the build folder of r23 at
+commit 702f270, whose RTL, constraints and flow are those of edf5015, and
 ``make signoff SIGNOFF_FLAGS=--record`` wrote the views, ran the whole
 sign-off of ``isu_1ghz`` and the project's checks, and renewed
 ``runs/signoff.csv``. The commits after it add the tests, the proof and
